@@ -397,7 +397,7 @@ Which two updates it falls between depends on the timing of the clock-domain cro
    * - A register access during a core reset
      - Held without an acknowledge until the core reset ends, then performed. An acknowledge already given stays until ``csr_req`` falls.
    * - A register access during a register port reset
-     - Not seen. ``csr_ack`` stays low, and the request is taken from the first cycle after the reset ends.
+     - Not seen. ``csr_ack`` stays low. A request is registered from the first cycle after the reset ends and is answered once the core's acknowledge and busy levels have passed the port's synchronizers, about three ``clk_csr`` cycles later.
 
 A table operation that was in the pipeline when a core reset began is performed again after the reset ends, so a table write can take effect twice, with the same data.
 Control and status operations take effect at the same edge that raises the acknowledge inside the block, so they are never repeated.

@@ -1,0 +1,645 @@
+=======================================
+sbt_engine: spread and basket triggers
+=======================================
+
+The engine turns leg price updates into trigger records for spread and basket trades.
+An update enters on the west edge, forms a clamped price change against the leg's stored price and fans out to every basket that holds the leg.
+Four multiply-accumulate lanes update each basket's spread and fair value, compare the deviation with the basket's bands and write a record when the position changes.
+Records leave on the east edge in the order of their updates.
+Tables and status are reached over an asynchronous register port on the north edge.
+
+We build the block flat in ASAP7 and deliver two revisions from one routed database.
+The base revision is ``sbt_engine``.
+The reduced revision ``sbt_engine_strip`` cedes the northern 9% of the outline's height by an ECO on the closed base database.
+What the host sees at the ports and registers is specified in *sbt_engine: ports, formats and register map*, and this document does not repeat it.
+
+Targets
+=======
+
+=========================  ==========================================================
+Item                       Target
+=========================  ==========================================================
+``clk``                    909 ps (1.1 GHz) at SS, 0.63 V, 100 C, 5% OCV
+``clk_csr``                20 ns, asynchronous to ``clk``
+Modes                      ``func``, and ``shift`` with both clocks at 10 ns
+Uncertainty                27 ps setup, 8 ps hold, hold met at SS and FF
+Leg port budget            410 ps outside the block, each direction
+Trigger port budget        365 ps outside the block, each direction
+Register port budget       10 ns outside the block, each direction
+Throughput                 4.4 terms/ns (``FIGURE terms_per_ns``, workload run)
+Latency                    at most 14 cycles (``FIGURE latency_cycles``)
+SLVT share                 at most 35% of cells
+Utilization                49% routed at RTL freeze, 54% after the strip
+Static IR drop             at most 3% on VDD and on VSS
+Routing                    signals on M1 to M7, a third of M7 reserved, power on M8 and M9
+=========================  ==========================================================
+
+Data path
+=========
+
+Cycle *c* is the work done between edge *c* and edge *c* + 1, and an update is accepted at edge 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - IN
+     - The input register at the west pins takes ``leg_valid`` and ``leg_data`` at every edge, without an enable.
+       The ``leg_ready`` flop qualifies the valid after the register, so no logic stands between the pins and the flops.
+       Register operations use an IN slot that ``leg_ready`` left empty.
+       The price and pointer read addresses are formed here, after the insertion mux.
+   * - 1
+     - PR, CH
+     - The price word and the pointer word arrive from the macros.
+       The change is the 33-bit difference of the new and stored prices, clamped to signed 24 bits.
+       The new stored price is selected from the update's price and two constant adders (stored + 2^23 - 1, stored - 2^23), never added after the clamp.
+       The result is registered at edge 2 (CH register).
+   * - 2
+     - FO
+     - The CH register writes the price macro at edge 3 with byte mask 0x0F or 0xF0.
+       The fan-out reader presents four consecutive index entries, one to each bank.
+       A short fall-through update queue sits between CH and FO.
+   * - 3
+     - IX
+     - Index entries arrive and each gets its lane (basket mod ``LANES``).
+       We issue the longest run of the group, in entry order, whose lanes are distinct and have credits, and keep the rest in a residual register for the next cycles.
+   * - 4
+     - XB
+     - A 4 x ``LANES`` crossbar steers one term to each lane input register (edge 5).
+   * - 5, 6
+     - L1, L2
+     - Two radix-4 Booth multipliers a lane (change x ratio, change x weight), reduced to carry-save form in the low 32 bits.
+       The sums read address is presented in L2.
+   * - 7
+     - AC
+     - Spread and fair value are the forwarded or read sums plus the products (3:2 compressor, 32-bit adder), registered at edge 8.
+       The bands and position address is presented.
+   * - 8
+     - CP
+     - Deviation against the entry and exit bands, next position and trigger decision, registered at edge 9.
+   * - 9
+     - MG
+     - The record goes into the lane's merge FIFO at edge 10.
+       A term without a record returns its credit.
+   * - 10, 11
+     - OUT
+     - The oldest FIFO head (7-bit record tag, then entry index) goes to the output register at the east pins, and ``trig_valid`` is high from edge 11.
+
+Latency from acceptance to ``trig_valid`` is 11 cycles without contention.
+The limit is 14, and we keep the three spare cycles for wire pipeline stages where placement asks for them (the crossbar and the merge column).
+
+With one update accepted every cycle and four terms each, four lanes carry 4 terms / 0.909 ns = 4.40 terms/ns.
+That is the throughput target itself, so there is no margin.
+The workload run must measure over a window without a lost issue cycle, and its time precision must represent 909 ps exactly, because at 910 ps the same run reads 4.396.
+
+An update with *n* index entries needs ceil(*n*/4) fetch cycles when no group holds two entries of one lane, and one more cycle for each split.
+The 5-bit count allows up to 31 entries, so at most eight fetch cycles without splits.
+A leg without entries only updates its stored price.
+
+Loops and forwarding
+--------------------
+
+Three loops must close in one cycle and cannot be pipelined.
+
+- Stored price (CH register, forward mux, subtract and select, CH register).
+- Accumulate (sum register, forward mux, 3:2 compressor, 32-bit adder, sum register).
+- Compare (position register, forward mux, next-state logic, position register).
+
+The multipliers, the band subtractions and the SRAM reads are placed around these loops.
+Each loop's result is written to its macro at the edge after it is registered, and a write register holds it during that cycle.
+A read at the same edge as the write returns the old word, so a term at distance 2 takes the write register.
+
+==============  ==================  ===============  ===============  ======================
+Loop            Result registered   Distance 1       Distance 2       Distance 3 and more
+==============  ==================  ===============  ===============  ======================
+Stored price    edge 2 (CH)         CH register      WR register      price macro
+Sums            edge 8 (AC)         sum register     write register   sums macro
+Position        edge 9 (CP)         CP register      write register   state macro
+==============  ==================  ===============  ===============  ======================
+
+Forwarding in CP is byte-granular.
+The bands part and the position part of the forwarded word each have their own valid, so a BANDS write and a position change forward independently.
+Leg and basket equality flags may be compared one cycle early to keep them off the loops.
+
+An SRAM read into AC or CP starts about 240 ps into its cycle (218 ps derated by 10%, an estimate) and must reach the loop register within 909 - 27 = 882 ps less setup.
+
+Sums are 32-bit two's complement and wrap.
+Products keep their low 32 bits, so the wrap cancels in the deviation as long as the true deviation fits in 31 bits.
+A clamped change moves the stored price by the clamped amount, so the sums stay exact functions of the stored prices.
+
+Memories
+========
+
+All 21 macros are instantiated at mission size behind two wrappers (``sbt_sram_256x64``, ``sbt_sram_128x64``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 7 51
+
+   * - Table
+     - Macro
+     - Count
+     - Organization
+   * - Stored prices
+     - ``sram_128x64_1r1w``
+     - 4
+     - Two 32-bit legs a word. leg[9:8] selects the macro, leg[7:1] the row, leg[0] the half (mask 0x0F or 0xF0).
+   * - Leg pointers
+     - ``fakeram_256x64``
+     - 1
+     - Four 16-bit pointers a word (base [10:0], count [15:11]). Word leg[9:2], slot leg[1:0].
+   * - Index
+     - ``fakeram_256x64``
+     - 8
+     - Four banks of two. Bank = entry mod 4, bank address = entry div 4 (bit 8 the macro, bits 7:0 the row). Entry: basket [8:0], ratio [24:9], weight [40:25].
+   * - Basket sums
+     - ``sram_128x64_1r1w``
+     - 4
+     - One a lane, row basket[8:2]. Spread [31:0], fair value [63:32].
+   * - Bands and position
+     - ``sram_128x64_1r1w``
+     - 4
+     - One a lane, row basket[8:2]. See the state word below.
+
+With ``LANES`` = 2 each lane holds 256 baskets in two macros of each kind (local index basket / 2, macro local[7], row local[6:0]), so the count stays 21.
+Three lanes would need a modulo-3 basket map and 12 state macros, so that setting is not offered.
+
+The lane state word keeps the bands and the position in separate bytes, so each is written with the byte mask alone.
+
+=============  ==========  ==========================  ============
+Bits           Field       Written by                  Byte mask
+=============  ==========  ==========================  ============
+[27:0]         entry band  BANDS register write        0x7F
+[55:28]        exit band   BANDS register write        0x7F
+[57:56]        position    a term, POSITION write      0x80
+=============  ==========  ==========================  ============
+
+Neither write can overwrite the other field, so a band change during traffic leaves the position as the lane last set it.
+
+Rules at the macro pins:
+
+- ``fakeram_256x64`` is single-port. A register write to a pointer or index word takes the place of that cycle's read, so it is ordered with the updates at IN.
+- Its model drives X on ``rd_out`` after an edge with ``ce_in`` low. Read data is used only in the cycle after an enabled read, and never reaches a valid, ready, acknowledge or state flop without a valid qualifier.
+- ``sram_128x64_1r1w`` returns the old word when it reads and writes one address at the same edge, and its read data holds between reads.
+
+``sram_128x64_1r1w`` is our own abstract, written with its typical Liberty and behavioural model by a generator in the repository.
+It follows the kit's 128x64 single-port macro (pins on one long edge on M4, obstructions on M1 to M4, M4 supply straps) with about 1.3 times its 16.72 um x 21.6 um for the two-port cell.
+Its LEF gives 19.872 um x 23.76 um (472 um2), which fits the height of a lane strip.
+Both macros have only a typical view, with 218 ps clock to output and 50 ps setup and hold.
+Sign-off derates them by 10%, so every figure here that rests on their timing, power or area is an estimate.
+
+Merge and credits
+=================
+
+The lanes have a fixed latency and never stall, so backpressure is handled by credits.
+A term takes a credit of its lane at IX.
+The credit comes back when the term leaves CP without a record (cycle 9), or when its record leaves the FIFO.
+Credit counters sit in the fan-out reader and start at the FIFO depth.
+Register operations on lane state take no credit and write no record.
+
+The FIFO must cover the credit round trip and a small spare:
+
+::
+
+   D  >=  RT + w + 2
+   RT  =  7      credit taken in cycle 3, returned in cycle 9, usable from edge 10
+   w   <= 3      wire stages on the way out and on the return
+   D   =  7 + 3 + 2 = 12 entries a lane
+
+A lane with *D* credits sustains min(1, *D* / (RT + *w*)) terms a cycle.
+Eight entries with one wire stage each way would give 8/9, or 3.9 terms/ns for four lanes, which is why the depth carries *w* and two spare entries for records that wait briefly while ``trig_ready`` is high.
+
+Records leave in leg-sequence order by a 7-bit record tag and the entry index.
+The tag advances on every cycle in which any lane writes a record, and all records written in one cycle share it.
+Lanes run in lockstep and a group never leaves entry order, so tag and entry index give the order.
+The merge always pops the oldest head, so every record newer than the oldest held one is still held, and the tags held span at most ``LANES`` x *D* = 48 values.
+That is below 2^6 = 64, so a modular compare of 7-bit tags is exact.
+The 22-bit sequence is never compared, because it wraps every 2^22 x 0.909 ns = 3.81 ms at full rate.
+
+``trig_ready`` drives the output register's load enable (load when ``trig_valid`` is low or ``trig_ready`` is high) and the pop of the selected head directly.
+This is the one port that does not meet a flop first, because a registered ready would send a record twice or lose one.
+Its fanout is 104 data flops, ``trig_valid`` and the four pops, about 110 loads.
+
+A short update queue between CH and FO absorbs fan-out stalls.
+``leg_ready`` comes from a flop, so it falls one cycle ahead, while the queue can still take every update already in IN and CH and the one that the next edge can accept.
+
+Register port
+=============
+
+The port uses four-phase levels in both directions, and every level is low when the port is idle.
+The register port domain (``sbt_csr_port``) registers the pins, holds the operation in registers without reset and raises a request level.
+The core domain (``sbt_csr_agent``) performs the operation, holds the read data and raises an acknowledge level.
+The request is dropped once it is answered, and each side returns to low before the next operation.
+
+Port side, on ``clk_csr``:
+
+=========  ==============  ==================================================================
+State      Request level   Leaves when
+=========  ==============  ==================================================================
+IDLE       0               ``csr_req`` registered high, ``csr_ack`` low and the core seen
+                           idle (acknowledge and busy both synchronized low). The operation
+                           is loaded and the state goes to REQ.
+REQ        1               The acknowledge is seen high. Read data is captured into
+                           ``csr_rdata``, ``csr_ack`` rises and the state goes to WAIT.
+WAIT       0               Acknowledge and busy are both seen low. The state goes to IDLE.
+=========  ==============  ==================================================================
+
+``csr_ack`` falls when the registered ``csr_req`` is low, whatever the core domain does.
+
+Core side, on ``clk``:
+
+=========  ============  ============================================================================
+State      Ack, busy     Leaves when
+=========  ============  ============================================================================
+IDLE       0, 0          The request is seen high. The operation fields are captured and the state
+                         goes to BUSY.
+BUSY       0, 1          Control and status operations take effect at the edge that enters DONE.
+                         Table operations are handed to the front end and finish on its done signal.
+DONE       1, 1          The request is seen low. The state goes to IDLE.
+=========  ============  ============================================================================
+
+Control and status registers are served by the agent directly, so they answer in bounded time while ``trig_ready`` holds the pipeline.
+Table operations enter the pipeline in an empty IN slot and reach their table in the stage that an update would.
+PRICE and POINTER act in the front end, INDEX at FO, SUMS at AC, and BANDS and POSITION at CP.
+Lane state operations travel as terms with the ``csr`` flag set and report completion in cycle 9.
+
+Crossings
+---------
+
+The request, acknowledge and busy levels cross through two-flop synchronizers (``sbt_sync_bit``).
+The operation fields and the read data are held stable while their level is high and are captured only after the level has passed both stages.
+We bound every crossing path with ``set_max_delay -ignore_clock_latency`` of one core period (909 ps) and remove its hold check.
+
+The fields are captured two receiving edges after the first edge that can see their level, so the margin beyond the bound is 2 x *T* - 909 ps for the receiving period *T*.
+
+- Into the core the margin is 2 x 909 - 909 = 909 ps.
+- Into the register port domain it is 2 x 20 - 0.909 = 39.1 ns in ``func``, and 19.1 ns in ``shift``.
+
+Reset of one domain alone
+-------------------------
+
+The core's request synchronizer has no reset, so a core reset neither loses nor invents a request level.
+The port's acknowledge and busy synchronizers reset to 1, so after its own reset the port presumes the core busy until the core's real levels have passed both stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Case
+     - Register port domain
+     - Core domain
+   * - Core reset, port idle
+     - Sees acknowledge and busy low, stays idle.
+     - Agent goes to IDLE. Nothing is performed, since the request level is low.
+   * - Core reset, operation in BUSY
+     - Keeps the request high and waits.
+     - The operation is aborted. After the reset the agent sees the request and performs it again with the same data.
+   * - Core reset after the acknowledge (DONE)
+     - ``csr_ack`` stays high until ``csr_req`` falls.
+     - DONE is held while the request is high, then IDLE.
+   * - Port reset, core idle
+     - ``csr_ack`` low, request low, waits until acknowledge and busy read low.
+     - Sees no request.
+   * - Port reset, operation under way
+     - ``csr_ack`` low. The late acknowledge is never passed on.
+     - Finishes the operation, sees the request low and returns to IDLE.
+
+A control or status operation never repeats, because its effect and DONE come at the same edge.
+A table write can take effect twice after a core reset, always with the same data.
+
+Resets
+======
+
+Each domain has one synchronizer (``sbt_reset_sync``) followed by two ordinary flops.
+
+- The synchronizer's two flops are the only ones with an asynchronous reset. They assert at once and release through both stages.
+- The first ordinary flop gives ``rst_early``, which only the ``leg_ready`` flop uses.
+- The second gives ``rst``, the synchronous reset of every other control flop of the domain. Datapath flops have no reset.
+
+Assertion as well as release is therefore clocked, and timed by STA like any other path.
+No partly reset state can reach an SRAM write, and no ASAP7 scan flop needs an asynchronous reset.
+
+=====  ====================================================================================
+Edge   After ``rst_n`` falls (edge 1 is the first ``clk`` edge after it)
+=====  ====================================================================================
+1      ``rst_early`` high
+2      ``rst`` high, ``leg_ready`` low
+3      Pipeline, FIFOs, credits, counters and CONTROL.enable take their reset values,
+       STATUS.stale is set, the agent resets as above and ``trig_valid`` is low
+=====  ====================================================================================
+
+``leg_ready`` is low for edge 3, the first edge at which the pipeline is in reset, so no update is accepted into logic under reset.
+An update accepted at edge 2 is cleared with the rest in flight.
+After release the core stays disabled, with ``leg_ready`` low, until the host sets CONTROL.enable.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+- ``leg_ready`` is low from edge 2 of a core reset until the host enables the engine.
+- During a core reset the agent holds a new request without an acknowledge.
+- ``csr_ack`` is low while the register port domain is in reset, and the core sees no request from it.
+
+Minimum lengths
+---------------
+
+A reset must stay asserted until it has cleared every flop of its domain through the clocked path, so the clear never rests on the synchronizer stretching a short pulse.
+
+::
+
+   t_min = (1 + 2 + 1) x T
+           1   assertion can fall just after an edge
+           2   the two ordinary flops (rst_early, rst) before the clearing edge
+           1   release kept clear of the clearing edge at the synchronizer's first stage
+
+   rst_n      4 x 0.909 ns = 3.64 ns
+   rst_csr_n  4 x 20 ns    = 80 ns
+
+A single edge clears the pipeline and the handshake, because every valid and state flop has a synchronous reset.
+The cross-domain levels need no time inside the reset, since the other domain waits for them after release.
+Both resets may be applied together, in any order and overlap.
+
+Clocks
+======
+
+``clk`` enters at the middle of the south edge and drives one tree for the flops, the clock gates and the 21 macro clock pins.
+The macro pins are left off the tree during clock tree synthesis and hung on the register tree afterwards, so that no separate macro tree runs early.
+Clock wires are estimated on M5, their real layer.
+The IN and OUT register columns stay within 30 ps of the mean arrival, the tighter of 30 ps and 5% of the period (45 ps).
+``clk_csr`` drives the register port domain alone.
+
+Clock gates are ICG cells behind ``sbt_clock_gate``.
+Each lane's pipeline registers are gated by term valid, and each merge FIFO by its write enable.
+``test_mode`` drives every gate's test enable, so all gated clocks run in ``shift``.
+
+Scan
+====
+
+Sixteen chains, fifteen on ``clk`` and one on ``clk_csr``, so no chain mixes clocks and no lockup latch is needed.
+Our own script swaps the flops for SDFHx1 at the floorplan, because the flow's scan replacement does not work on ASAP7.
+SDFHx1 has only QN, so the chains invert.
+The chains are stitched by location after global placement.
+Reset and bit synchronizers stay out of the chains, and no chain ends on a synchronizer's first stage.
+A ``clk`` chain holds ceil(*N* / 15) flops, with *N* the domain's flop count from the first synthesis.
+
+Floorplan
+=========
+
+The data flows west to east, and the outline is about 2.2:1 with the long edges north and south.
+
+::
+
+   north pins: register port
+   +----------------------------------------------------------------------------------+
+   | strip (northern 9% of the height): register port logic, low cell density        |
+   +-----+---------------+-------------------------+----+--------------------+--------+
+   | IN  | price and     | index banks 0 to 3      | XB | lane 0             | merge  |
+   | col | pointer       | two rows of four,       |    | lane 1             | and    |
+   |     | macros, CH    | fan-out reader between  |    | lane 2             | OUT    |
+   |     |               | the rows                |    | lane 3             | col    |
+   +-----+---------------+-------------------------+----+--------------------+--------+
+   south pins: clk, clk_csr, resets, test (clock entry at the middle)
+
+Outline
+-------
+
+Utilization is measured by our own script on the routed database as standard cells (no fill or decap), taps and macros over the core area.
+Routed utilization is the target, so the cell area grown by the tree, hold and repair buffers counts, not the area at placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Item
+     - Formula
+     - Area
+   * - ``fakeram_256x64``
+     - 9 x 16.72 um x 42.0 um
+     - 6,320 um2
+   * - ``sram_128x64_1r1w`` (estimate)
+     - 12 x 19.872 um x 23.76 um
+     - 5,666 um2
+   * - Standard cells at placement (estimate)
+     - 50,000 x 0.14 um2
+     - 7,000 um2
+   * - Standard cells routed (estimate)
+     - 7,000 um2 x 1.08 to 1.24
+     - 7,560 to 8,680 um2
+   * - Taps
+     - about 510 rows x 14 x 0.029 um2
+     - about 200 um2
+   * - Core at 49%
+     - sum / 0.49, midpoint growth 1.16
+     - 41,400 um2 (40,300 to 42,600)
+
+The average cell area comes from the ASAP7 R cell LEF for a mix typical of this design.
+
+============================  =====  ==============================  ============
+Class                         Share  Cells                           Area (um2)
+============================  =====  ==============================  ============
+Scan flops                    20%    SDFHx1                          0.365
+Simple gates                  25%    INVx1, NAND2xp5, AOI21xp5       0.06
+Complex gates                 20%    AOI22xp5, OAI22xp5, AO21x1      0.09
+XOR, adders, majority         12%    XOR2xp5, HAxp5, MAJIxp5, FAx1   0.14
+Buffers and hold cells        23%    BUFx2 to BUFx4, HB1xp67         0.08
+Weighted mean                                                        0.14
+============================  =====  ==============================  ============
+
+The flop share follows from about 10,000 flops (estimate), of which 5,300 hold the merge FIFOs (4 x 12 x 111 bits with the tag).
+The outline takes the whole planned count of 50,000 at placement and adds the growth after placement on top.
+Part of the buffer row in the size table only appears after placement, so this errs toward a larger core, and the first routed pass settles it.
+ASAP7 blocks of this size have grown 8 to 24% in cell area from the scan netlist to routing, more the further timing was missed.
+
+At 2.2:1 the planning core is sqrt(2.2 x 41,400) = 302 um wide and 137 um tall.
+With a core margin *m* of about 2 um on each side the die is about 306 um x 141 um.
+These are planning figures.
+The outline is fixed at RTL freeze from the first routed pass, so that the routed base revision reads 49%, and the die area then joins the limits.
+
+The reduced revision loses 0.09 x *H*\ :sub:`die` of core height with its cell and macro area unchanged:
+
+::
+
+   U_strip = U_base x H_core / (H_core - 0.09 x H_die)
+           = 0.49 x 137 / (137 - 0.09 x 141) = 0.49 x 137 / 124.3 = 54.0%
+
+The ECO's buffers come on top of that, and both figures are reported.
+
+Macro places
+------------
+
+No macro lies in the northern 12% of the core, so that no SRAM is in or against the strip.
+
+- The macro zone is 0.88 x 137 = 120.6 um of core height.
+- The reduced core ends at 137 - 12.7 = 124.3 um, so the highest macro stays 3.7 um below it, more than the 2 um row halo.
+- The index array's two rows of 42 um take 84 um of the 120.6 um, which leaves 36.6 um for the fan-out reader's channel between the rows and the halos.
+- The lanes are four strips of 120.6 / 4 = 30.2 um, each with its two state macros (23.76 um tall) side by side at the west end, pins facing east.
+- The front end has two columns facing the change logic between them, one with two price macros and one with the other two and the pointer macro (2 x 23.76 + 42 = 89.5 um).
+- The macro widths along the data path are 2 x 19.872 (front end) + 4 x 16.72 (index) + 2 x 19.872 (lanes) = 146 um of 302 um, which leaves 156 um for the logic columns and channels.
+
+Both macros have every signal pin on their west edge on M4, so a macro whose logic lies to the east is mirrored.
+The tap script gives no taps to row segments under 14 um beside a macro, so every channel is either wider than that or blocked for placement.
+A partial placement blockage keeps cell density low in the strip, so that ceding it moves few cells.
+Macro placement, pins, blockages, the grid and the M7 bands are computed by scripts that find macros and pins by query from the LEF sizes and the core size.
+
+Pins
+----
+
+=======  =====  ====================================================  =====================
+Edge     Pins   Ports                                                 Pitch available
+=======  =====  ====================================================  =====================
+West     66     ``leg_valid``, ``leg_ready``, ``leg_data``            113 um / 66 = 1.7 um
+East     106    ``trig_valid``, ``trig_ready``, ``trig_data``         113 um / 106 = 1.07 um
+North    147    ``csr_*``                                             306 um / 147 = 2.1 um
+South    38     clocks, resets, ``test_mode``, ``scan_*``             306 um / 38 = 8 um
+=======  =====  ====================================================  =====================
+
+West and east pins stay below 80% of the base height (0.8 x 141 = 113 um).
+The reduced edge is 91% of the base one, so its northern tenth starts at 0.91 x 0.9 = 81.9% of the base height, 2.7 um above the highest pin.
+West, east and south pins keep their places in both revisions, and the north pins move down in the same order and x positions.
+Pins avoid the reserved M7 bands.
+
+Reserved M7
+-----------
+
+The top's order-book bus crosses the block north to south on M7, which is vertical with a 64 nm pitch.
+
+::
+
+   M7 tracks     = W_core / 0.064 um = 302 / 0.064 = 4,720
+   reserved      >= 4,720 / 3        = 1,573 tracks
+   band pitch    = p9, the M9 strap pitch of the grid
+   band width    = p9 / 3, rounded up to whole tracks, that is ceil(p9 / 0.192 um) tracks
+
+Each band is covered by an M7 routing obstruction over the full height and lies between the M9 straps.
+The supply stacks from M5 to M8 stay outside the bands, and the global router's M7 capacity is reduced to two thirds to match.
+A partial band at the east or west end is widened so that the total stays at a third.
+The abstract leaves the bands open on M7 for the top.
+
+Port budgets inside the block
+=============================
+
+Budgets count from the mean clock arrival at the registers.
+Inside the block each port gets the period less the outside budget and the setup uncertainty.
+The port register's offset from the mean (at most 30 ps) and the flop's setup come out of that figure, and the path itself carries the 5% late derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Path
+     - Formula
+     - Inside the block
+   * - ``leg_valid``, ``leg_data`` to IN
+     - 909 - 410 - 27
+     - 472 ps
+   * - ``leg_ready`` flop to pin
+     - 909 - 410 - 27
+     - 472 ps
+   * - Output register to ``trig_valid``, ``trig_data``
+     - 909 - 365 - 27
+     - 517 ps
+   * - ``trig_ready`` to load enable and pop
+     - 909 - 365 - 27
+     - 517 ps, about 490 ps after the register offset, for about 110 loads
+   * - ``csr_*`` to and from the pin registers
+     - 20,000 - 10,000 - 27
+     - 9,973 ps
+
+The ``trig_ready`` path is the only one with logic, a buffer tree for about 110 loads and the enable mux, and we expect it to be the tightest port path.
+With a minimum outside delay of 0, an input path must be longer than the sum of the flop's hold time, 8 ps and the register's late offset from the mean.
+
+In ``shift`` the functional ports keep the same share of the 10 ns period.
+
+=================  ==============================  ==================
+Port group         Outside                         Inside
+=================  ==============================  ==================
+``leg_*``          410 / 909 x 10 ns = 4.51 ns     5.46 ns
+``trig_*``         365 / 909 x 10 ns = 4.02 ns     5.96 ns
+``csr_*``          10 / 20 x 10 ns = 5.00 ns       4.97 ns
+=================  ==============================  ==================
+
+
+Power grid
+==========
+
+Followpin rails on M1 and M2, straps on M5 (vertical) and M6 (horizontal) and a mesh on M8 and M9, joined from M5 to M8 by stacks outside the M7 bands.
+Each macro gets M5 straps over its M4 supply pins.
+
+IR budget
+---------
+
+::
+
+   limit per rail   = 0.03 x 0.63 V                 = 18.9 mV
+   macro power      = 9 x 3 mW + 12 x 2 mW          = 51 mW    (estimate)
+   logic power      about 30 mW                                (estimate)
+   current per rail = (51 + 30) mW / 0.63 V         = 129 mA
+   density          = 81 mW / 0.0432 mm2            = 1.9 W/mm2
+   bumps per rail   = 43,200 um2 / (40 um)^2        = 27, so 4.8 mA a bump
+                      at a 50 um pitch: 17, so 7.6 mA a bump
+
+The drop is measured from the feed points to the cells.
+The block is implemented flat, so no lower level shares its 3%, and the drop in the package and bumps above the feed points is the chip's to budget.
+We assume a bump pitch of 40 um or less on each rail and state it in the integration notes.
+Each bump is modelled as several feed points along the M9 straps under its pad footprint, because a single point per bump concentrates the current in one strap and overstates the drop on the thin M9.
+The drop is checked on both outlines, since the reduced one loses the bumps over the strip.
+The macros draw 51 / 0.63 = 81 mA of the 129 mA, so the straps over the macro columns carry most of the current.
+
+Size
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Unit
+     - Estimate
+     - Basis
+   * - Four lanes (multipliers, accumulate, compare, forwarding, pipeline, merge FIFO)
+     - 24,000
+     - Per lane two Booth multipliers, two 32-bit adders, the band compares and 12 x 111 FIFO bits
+   * - Front end (input, change, forwarding, queue, fan-out reader, index registers)
+     - 5,000
+     - 33-bit subtract, constant adders, update queue, four index entry registers
+   * - Crossbar
+     - 1,500
+     - 4 x ``LANES`` steering of terms of about 106 bits
+   * - Merge and output
+     - 1,500
+     - Oldest-head select and the 104-bit output register
+   * - Register port and status
+     - 2,500
+     - Five 32-bit counters, the held operation and read data on both sides
+   * - Clock tree, repair and hold buffers
+     - 15,000
+     - 1,734 SRAM inputs and about 10,000 flops
+   * - Total as placed
+     - 49,500
+     -
+
+The SRAM inputs are 9 x 74 on ``fakeram_256x64`` and 12 x 89 on ``sram_128x64_1r1w``, 1,734 in all.
+Each ``fakeram`` input needs about 50 ps of hold at every corner, which can take several buffers an input.
+These counts are estimates.
+The first synthesis counts cells per unit, ``LANES`` is then set to 2 or 4 to come nearest 50,000 cells as placed, and this table is corrected if four lanes are still off that figure.
+
+Figures from runs
+=================
+
+Nothing below has been measured yet.
+Each figure is set by the run named and recorded with it.
+
+- The first synthesis gives the cell count per unit and the flop count, and sets ``LANES``.
+- The first routed pass gives routed utilization and the die and core areas, and fixes the outline at RTL freeze.
+- ``signoff run`` on the routed database gives setup and hold slack per mode and corner, port skew and IR drop.
+- The bench runs ``+test=workload`` and ``+test=latency`` give ``terms_per_ns`` and ``latency_cycles``.
+- The ECO run gives the moved-cell share and the utilization of the reduced revision.
+
+References
+==========
+
+Background on multiply-accumulate lanes and Booth multipliers:
+
+- *Equipping the SIMD MAC Operations into Embedded RISC Processors*.
+- *Reconfigurable SIMD Units for Image Processing* (published in Spanish).
