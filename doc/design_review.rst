@@ -6,9 +6,10 @@ The plan was reviewed before design work by three independent reads that had onl
 One looked for faults in normal operation, one at limits, errors and mode changes, and one recomputed the budgets.
 Every finding came with a failing case, and each was fixed in the plan before the specification was written.
 A second review of the register port, the resets and the lane state word later found three more cases.
+The plan changed with their fixes, so it was reviewed again by a read that had only the requirements, the specification and the interface document, and that found ten faults.
 
 The last column names the bench run (by its plusargs) or the flow run that must show each fix.
-None of these runs has been made on the design yet, and their results go into the run records when they are.
+The run records and the README give the results of these runs.
 
 Plan review
 ===========
@@ -26,12 +27,12 @@ Plan review
      - high
      - With ``trig_ready`` only into a flop, the block learns of a transfer one cycle late. A record shown while ``trig_ready`` is high is sent twice, or lost if ready was low, and avoiding both halves the output rate.
      - ``trig_ready`` drives the output register's load enable and the merge pop directly, as a stated exception to the flop rule, with about 490 ps inside the block.
-     - ``+test=random_ready`` (every record once, in order). ``signoff run`` timing, port budget and setup on the ``trig_ready`` paths at SS.
+     - ``+test=ready`` (every record once, in order). ``signoff run`` timing, port budget and setup on the ``trig_ready`` paths at SS.
    * - R2
      - high
      - Merge ordered by the 22-bit sequence. After an update at 0x3FFFFF with four triggers and an update at 0 with one, a single pop makes 0 look older than the three waiting records. A modular compare also fails once a head waits 2^21 updates under backpressure.
      - Order by a 7-bit record tag that advances on each cycle with a record write, then by entry index. The tags held span at most 48 values. The sequence is never compared.
-     - ``+test=clamp_wrap`` (sequence wrap with four triggers an update). ``+test=random_ready`` (``trig_ready`` held low for long stretches).
+     - ``+test=clamp_wrap`` (sequence wrap with four triggers an update). ``+test=ready`` (``trig_ready`` held low for long stretches).
    * - R3
      - medium
      - Splitting a group while keeping order only within each lane. With e0 and e1 in lane 0, e2 in lane 1 and e3 in lane 2, e0, e2 and e3 go first, so a record of e2 leaves before one of e1.
@@ -46,12 +47,12 @@ Plan review
      - medium
      - Stored price formed over two cycles. Two back-to-back updates of one leg (900 stored, then 1000, then 1010) give the second a change of 110 instead of 10, because 1000 exists only at the end of its cycle. Every basket of the leg keeps the error.
      - The new stored price is selected (the price, or stored + 2^23 - 1, or stored - 2^23), registered at edge 2 and forwarded at distances 1 and 2.
-     - ``+test=hazards`` (one leg at distances 1, 2 and 3). ``+test=clamp_wrap`` (the same with clamped changes).
+     - ``+test=forwarding`` (one leg at distances 1, 2 and 3). ``+test=clamp_wrap`` (the same with clamped changes).
    * - R6
      - high
      - Every register operation in the pipeline. With ``trig_ready`` low a bands write waits without bound and a status read waits behind it. A short ``rst_csr_n`` ends while the write is in flight, and the next read is acknowledged with the write's data. A core reset drops ``csr_ack`` before ``csr_req``.
      - Control and status served outside the pipeline. Handshake state held across the other domain's reset, and ``csr_ack`` held until ``csr_req`` falls. After its reset the register port waits for the core to show no operation in flight. Replaced by four-phase levels after the second review (case 1).
-     - ``+test=csr_traffic`` (status reads and table writes under held ``trig_ready``). ``+test=core_reset`` and ``+test=csr_reset`` (each reset mid-transfer at its minimum length, and an access in the first cycle after it).
+     - ``+test=tables`` (status reads and table writes under held ``trig_ready``). ``+test=core_reset`` and ``+test=csr_reset`` (each reset mid-transfer at its minimum length, and an access in the first cycle after it).
    * - R7
      - high
      - West and east pins allowed up to 90% of the base height. The reduced edge is 91% as tall, so its northern tenth starts at 81.9%, and a pin at 85% violates it and cannot move.
@@ -112,4 +113,67 @@ Second review
      - high
      - Bands and position in one word, written whole by the register port. The host reads the word to change the exit band, an update enters the position meanwhile, and the write-back restores the flat position, so the next update repeats the entry trigger.
      - Separate BANDS and POSITION addresses, written with the macro's byte mask (0x7F for the bands, 0x80 for the position).
-     - ``+test=csr_traffic`` (band writes while updates cross the entry band, one entry record only). ``+test=cases``.
+     - ``+test=tables`` (band writes while updates cross the entry band, one entry record only). ``+test=cases``.
+
+Review of the changed plan
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - high
+     - A STATUS clear or CONTROL enable write is captured, then a core reset aborts it. The request level is still high after the reset, so the write is performed then, clears the stale flag or enables the engine, and the reset leaves no trace.
+     - The agent keeps a flag that every core reset sets and that clears once the request level is seen low. While it is set, CONTROL and STATUS writes are acknowledged without effect. Reads and table operations go ahead.
+     - ``+test=core_reset`` and ``+test=both_resets``.
+   * - V2
+     - high
+     - The register port's request level is cleared by the clocked reset, two ``clk_csr`` edges after ``rst_csr_n`` falls. From a random state with both resets applied, the core leaves reset first and performs whatever operation the port held.
+     - The request level flop is cleared asynchronously by the port's synchronizer output, the only flop of that domain with an asynchronous clear besides the synchronizer.
+     - ``+test=both_resets`` (random start state).
+   * - V3
+     - medium
+     - Nothing reserves an IN slot for a register operation: under steady traffic none is ever free, and with a full queue an inserted operation overflows it.
+     - The ``leg_ready`` flop is the only grant. An operation claims the slot that ``leg_ready`` leaves empty one cycle ahead, and the queue room rule counts it.
+     - ``+test=tables`` (table operations under steady traffic and under held ``trig_ready``).
+   * - V4
+     - medium
+     - A register operation on lane state leaves CP without a record and would return a credit it never took, so the FIFO can overflow.
+     - Credits return only for terms of updates, not for register operations.
+     - ``+test=tables`` (lane writes under held ``trig_ready``).
+   * - V5
+     - medium
+     - The IN valid qualified by ``leg_ready`` after the capturing edge drops an update when ready falls and doubles one when it rises.
+     - A second flop copies ``leg_ready`` at every edge and qualifies the captured valid.
+     - ``+test=ready``, ``+test=workload``, ``+test=tables``.
+   * - V6
+     - medium
+     - With a 2 um core margin the reduced revision reads 54.0% before any ECO buffer.
+     - The base outline is fixed at RTL freeze so that the reduced revision and an ECO allowance stay within 54%.
+     - Utilization script on both routed databases.
+   * - V7
+     - medium
+     - A wire stage added to one lane only gives records of two updates the same tag and entry index, and the merge may swap them.
+     - Any added wire stage goes into every lane alike, so that every lane has the same issue-to-FIFO latency.
+     - ``+test=ready`` and ``+test=workload`` on the final pipeline.
+   * - V8
+     - low
+     - A table operation that waits behind held ``trig_ready`` occupies the register port, so no status read can follow it.
+     - Stated in the interface document. The host reads status before it issues a table operation while ``trig_ready`` is held.
+     - ``+test=tables``.
+   * - V9
+     - low
+     - The answer after a register port reset was stated as about three ``clk_csr`` cycles, but takes about six.
+     - Corrected in the interface document.
+     - ``+test=csr_reset``.
+   * - V10
+     - low
+     - A valid, pointer or count flop behind a clock gate would miss the single clearing edge of a reset.
+     - Clock gates only gate data registers. Valids, pointers, counts, credits and the tag run on the free clock.
+     - ``+test=core_reset`` (traffic after the reset).

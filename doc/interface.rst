@@ -287,6 +287,7 @@ A request that ``csr_req`` raises while ``csr_ack`` is still high is taken only 
 An operation takes about five ``clk_csr`` cycles when the pipeline is free.
 Control and status registers answer in a bounded time even while the pipeline is held by ``trig_ready``.
 A table operation waits with the pipeline, so it completes only after ``trig_ready`` lets the updates ahead of it move.
+The port carries one operation at a time, so a table operation that waits this way also delays any status read behind it.
 
 Register map
 ------------
@@ -395,12 +396,13 @@ Which two updates it falls between depends on the timing of the clock-domain cro
    * - A register access while ``trig_ready`` is low
      - Control and status registers answer. A table operation waits until the updates ahead of it move on.
    * - A register access during a core reset
-     - Held without an acknowledge until the core reset ends, then performed. An acknowledge already given stays until ``csr_req`` falls.
+     - Held without an acknowledge until the core reset ends, then performed. An acknowledge already given stays until ``csr_req`` falls. A CONTROL or STATUS write whose request is high at any time during a core reset is acknowledged without effect, so the engine stays disabled and STATUS.stale stays set.
    * - A register access during a register port reset
-     - Not seen. ``csr_ack`` stays low. A request is registered from the first cycle after the reset ends and is answered once the core's acknowledge and busy levels have passed the port's synchronizers, about three ``clk_csr`` cycles later.
+     - Not seen. ``csr_ack`` stays low. A request is registered from the first cycle after the reset ends and is answered once the core's acknowledge and busy levels have passed the port's synchronizers, about six ``clk_csr`` cycles later.
 
 A table operation that was in the pipeline when a core reset began is performed again after the reset ends, so a table write can take effect twice, with the same data.
 Control and status operations take effect at the same edge that raises the acknowledge inside the block, so they are never repeated.
+A CONTROL or STATUS write that meets a core reset has no effect (see above), and the host writes it again after reading STATUS.
 
 Resets
 ======
