@@ -55,19 +55,25 @@ module sbt_lane
   logic [SUM_W-1:0]      ac_spread_generate;  // product pair, sum & carry
   logic [SUM_W-1:0]      ac_fair_propagate;
   logic [SUM_W-1:0]      ac_fair_generate;
-  logic                  ac_from_sum;       // previous result, distance 1
-  logic                  ac_from_hold;      // write register, distance 2
-  logic [BANKS-1:0]      ac_from_bank;
+  logic [SUM_W-1:0]      ac_bank_spread;      // sums word, forwarded or read
+  logic [SUM_W-1:0]      ac_bank_fair;
+  logic                  ac_from_sum;         // previous result, distance 1
+  logic                  ac_from_bank;
+  logic                  ac_position_one;     // position sources, by distance
+  logic                  ac_position_two;
+  logic                  ac_position_three;
+  logic [BANKS-1:0]      ac_position_from_bank;
+  logic                  ac_bands_from_csr;
+  logic [BANKS-1:0]      ac_bands_from_bank;
 
   logic                  cp_valid;
   term_t                 cp_term;
   logic [SUM_W-1:0]      sum_spread;
   logic [SUM_W-1:0]      sum_fair;
+  logic [BANDS_W-1:0]    cp_bank_bands;       // bands, forwarded or read
+  logic [1:0]            cp_bank_position;    // position, forwarded or read
   logic                  cp_position_from_mg;
-  logic                  cp_position_from_hold;
-  logic [BANKS-1:0]      cp_position_from_bank;
-  logic                  cp_bands_from_csr;
-  logic [BANKS-1:0]      cp_bands_from_bank;
+  logic                  cp_position_from_bank;
 
   logic                  mg_valid;
   term_t                 mg_term;
@@ -78,7 +84,7 @@ module sbt_lane
   logic [SUM_W-1:0]      hold_fair;
   logic [1:0]            hold_position;
 
-  logic [63:0]           csr_data;          // write data, then read data
+  logic [63:0]           csr_data;            // write data, then read data
 
   // MEMORY PORTS
   logic [BANKS-1:0]      sums_write;
@@ -99,6 +105,7 @@ module sbt_lane
   logic [7:0]            in_weight_negative;
   logic [7:0]            in_weight_single;
   logic [7:0]            in_weight_double;
+  logic                  in_sums_needed;
   logic                  l2_clk;
 
   // Register operations multiply by zero, so their product adds nothing at AC
@@ -118,6 +125,10 @@ module sbt_lane
     .single     (in_weight_single),
     .double     (in_weight_double)
   );
+
+  // sums read, two cycles ahead of AC
+  assign in_sums_needed = in_valid & (~in_term.csr | ((in_term.table_sel == TBL_SUMS) & ~in_term.write));
+  assign sums_read      = {BANKS{in_sums_needed}} & bank_of(in_term.basket);
 
   sbt_clock_gate u_l2_gate (
     .clk       (clk),
@@ -149,17 +160,6 @@ module sbt_lane
   logic [SUM_W-1:0]      l2_spread_carry;
   logic [SUM_W-1:0]      l2_fair_sum;
   logic [SUM_W-1:0]      l2_fair_carry;
-  logic                  l2_term_valid;
-  logic                  l2_sums_op;
-  logic                  l2_sums_needed;
-  logic                  l2_sums_write;
-  logic                  ac_sums_keeper;
-  logic                  cp_sums_keeper;
-  logic                  l2_match_one;
-  logic                  l2_match_two;
-  logic                  l2_from_sum;
-  logic                  l2_from_hold;
-  logic [BANKS-1:0]      l2_from_bank;
   logic                  ac_clk;
 
   sbt_booth_mul #(.MULTIPLICAND_W(CHANGE_W), .PRODUCT_W(SUM_W)) u_spread_mul (
@@ -180,19 +180,81 @@ module sbt_lane
     .product_carry (l2_fair_carry)
   );
 
-  // sums source for AC
-  assign l2_term_valid  = l2_valid & ~l2_term.csr;
-  assign l2_sums_op     = l2_valid & l2_term.csr & (l2_term.table_sel == TBL_SUMS);
-  assign l2_sums_needed = l2_term_valid | (l2_sums_op & ~l2_term.write);
-  assign l2_sums_write  = l2_sums_op & l2_term.write;
-  assign ac_sums_keeper = ac_valid & (~ac_term.csr | (ac_term.table_sel == TBL_SUMS));
-  assign cp_sums_keeper = cp_valid & (~cp_term.csr | (cp_term.table_sel == TBL_SUMS));
-  assign l2_match_one   = ac_sums_keeper & (key_of(l2_term.basket) == key_of(ac_term.basket));
-  assign l2_match_two   = cp_sums_keeper & (key_of(l2_term.basket) == key_of(cp_term.basket));
-  assign l2_from_sum    = l2_sums_needed & l2_match_one;
-  assign l2_from_hold   = l2_sums_needed & ~l2_match_one & l2_match_two;
-  assign l2_from_bank   = {BANKS{l2_sums_needed & ~l2_match_one & ~l2_match_two}} & bank_of(l2_term.basket);
-  assign sums_read      = l2_from_bank;
+  // L2: FORWARDING DECISIONS
+  // AC, CP and MG hold the entries 1, 2 and 3 cycles ahead of this one. A
+  // macro write returns the old word to a read at the same edge, so each of
+  // the three is forwarded, for the sums now and for the state one cycle early.
+  logic                  l2_term_valid;
+  logic                  l2_sums_op;
+  logic                  l2_sums_write;
+  logic                  l2_sums_needed;
+  logic                  l2_position_needed;
+  logic                  l2_bands_needed;
+  logic                  match_ac;
+  logic                  match_cp;
+  logic                  match_mg;
+  logic                  ac_sums_keeper;
+  logic                  cp_sums_keeper;
+  logic                  mg_sums_keeper;
+  logic                  ac_position_keeper;
+  logic                  cp_position_keeper;
+  logic                  mg_position_keeper;
+  logic                  ac_bands_write;
+  logic                  cp_bands_write;
+  logic                  mg_bands_write;
+  logic                  sums_one;
+  logic                  sums_two;
+  logic                  sums_three;
+  logic [BANKS-1:0]      sums_from_bank;
+  logic                  position_one;
+  logic                  position_two;
+  logic                  position_three;
+  logic                  bands_from_csr;
+  logic [SUM_W-1:0]      bank_spread;
+  logic [SUM_W-1:0]      bank_fair;
+
+  assign l2_term_valid      = l2_valid & ~l2_term.csr;
+  assign l2_sums_op         = l2_valid & l2_term.csr & (l2_term.table_sel == TBL_SUMS);
+  assign l2_sums_write      = l2_sums_op & l2_term.write;
+  assign l2_sums_needed     = l2_term_valid | (l2_sums_op & ~l2_term.write);
+  assign l2_position_needed = l2_term_valid | (l2_valid & l2_term.csr & ~l2_term.write & (l2_term.table_sel == TBL_POSITION));
+  assign l2_bands_needed    = l2_term_valid | (l2_valid & l2_term.csr & ~l2_term.write & (l2_term.table_sel == TBL_BANDS));
+
+  assign match_ac = key_of(l2_term.basket) == key_of(ac_term.basket);
+  assign match_cp = key_of(l2_term.basket) == key_of(cp_term.basket);
+  assign match_mg = key_of(l2_term.basket) == key_of(mg_term.basket);
+
+  assign ac_sums_keeper     = ac_valid & (~ac_term.csr | (ac_term.table_sel == TBL_SUMS));
+  assign cp_sums_keeper     = cp_valid & (~cp_term.csr | (cp_term.table_sel == TBL_SUMS));
+  assign mg_sums_keeper     = mg_valid & (~mg_term.csr | (mg_term.table_sel == TBL_SUMS));
+  assign ac_position_keeper = ac_valid & (~ac_term.csr | (ac_term.table_sel == TBL_POSITION));
+  assign cp_position_keeper = cp_valid & (~cp_term.csr | (cp_term.table_sel == TBL_POSITION));
+  assign mg_position_keeper = mg_valid & (~mg_term.csr | (mg_term.table_sel == TBL_POSITION));
+  assign ac_bands_write     = ac_valid & ac_term.csr & ac_term.write & (ac_term.table_sel == TBL_BANDS);
+  assign cp_bands_write     = cp_valid & cp_term.csr & cp_term.write & (cp_term.table_sel == TBL_BANDS);
+  assign mg_bands_write     = mg_valid & mg_term.csr & mg_term.write & (mg_term.table_sel == TBL_BANDS);
+
+  // sums: distance 1 in the loop, 2 and 3 into the bank register
+  assign sums_one       = ac_sums_keeper & match_ac;
+  assign sums_two       = cp_sums_keeper & match_cp;
+  assign sums_three     = ~sums_two & mg_sums_keeper & match_mg;
+  assign sums_from_bank = {BANKS{~sums_two & ~(mg_sums_keeper & match_mg)}} & bank_of(l2_term.basket);
+
+  always_comb begin
+    bank_spread = ({SUM_W{sums_two}} & sum_spread) | ({SUM_W{sums_three}} & hold_spread);
+    bank_fair   = ({SUM_W{sums_two}} & sum_fair) | ({SUM_W{sums_three}} & hold_fair);
+    for (int m = 0; m < BANKS; m++) begin
+      bank_spread = bank_spread | ({SUM_W{sums_from_bank[m]}} & sums_read_data[m][31:0]);
+      bank_fair   = bank_fair | ({SUM_W{sums_from_bank[m]}} & sums_read_data[m][63:32]);
+    end
+  end
+
+  // state: distance 1 in the loop at CP, 2 and 3 into the bank register at AC
+  assign position_one   = ac_position_keeper & match_ac;
+  assign position_two   = cp_position_keeper & match_cp;
+  assign position_three = mg_position_keeper & match_mg;
+  assign bands_from_csr = (ac_bands_write & match_ac) | (cp_bands_write & match_cp) | (mg_bands_write & match_mg);
+  assign state_read     = {BANKS{l2_position_needed | l2_bands_needed}} & bank_of(l2_term.basket);
 
   sbt_clock_gate u_ac_gate (
     .clk       (clk),
@@ -210,17 +272,24 @@ module sbt_lane
   end
 
   // The product pair is registered as its half-adder terms, so the 3:2 step
-  // at AC is one gate deep after the late base. A sums write enters as the
-  // product, with every source of the base deselected.
+  // at AC is one gate deep after the base. A sums write enters as the
+  // product, with both sources of the base deselected.
   always_ff @(posedge ac_clk) begin
-    ac_term             <= l2_term;
-    ac_spread_propagate <= l2_sums_write ? csr_data[31:0] : l2_spread_sum ^ l2_spread_carry;
-    ac_spread_generate  <= l2_sums_write ? '0 : l2_spread_sum & l2_spread_carry;
-    ac_fair_propagate   <= l2_sums_write ? csr_data[63:32] : l2_fair_sum ^ l2_fair_carry;
-    ac_fair_generate    <= l2_sums_write ? '0 : l2_fair_sum & l2_fair_carry;
-    ac_from_sum         <= l2_from_sum;
-    ac_from_hold        <= l2_from_hold;
-    ac_from_bank        <= l2_from_bank;
+    ac_term               <= l2_term;
+    ac_spread_propagate   <= l2_sums_write ? csr_data[31:0] : l2_spread_sum ^ l2_spread_carry;
+    ac_spread_generate    <= l2_sums_write ? '0 : l2_spread_sum & l2_spread_carry;
+    ac_fair_propagate     <= l2_sums_write ? csr_data[63:32] : l2_fair_sum ^ l2_fair_carry;
+    ac_fair_generate      <= l2_sums_write ? '0 : l2_fair_sum & l2_fair_carry;
+    ac_bank_spread        <= bank_spread;
+    ac_bank_fair          <= bank_fair;
+    ac_from_sum           <= l2_sums_needed & sums_one;
+    ac_from_bank          <= l2_sums_needed & ~sums_one;
+    ac_position_one       <= l2_position_needed & position_one;
+    ac_position_two       <= l2_position_needed & ~position_one & position_two;
+    ac_position_three     <= l2_position_needed & ~position_one & ~position_two & position_three;
+    ac_position_from_bank <= {BANKS{l2_position_needed & ~position_one & ~position_two & ~position_three}} & bank_of(l2_term.basket);
+    ac_bands_from_csr     <= l2_bands_needed & bands_from_csr;
+    ac_bands_from_bank    <= {BANKS{l2_bands_needed & ~bands_from_csr}} & bank_of(l2_term.basket);
   end
 
   // AC: ACCUMULATE
@@ -232,32 +301,12 @@ module sbt_lane
   logic [SUM_W-1:0]      fair_partial_carry;
   logic [SUM_W-1:0]      spread_total;
   logic [SUM_W-1:0]      fair_total;
-  logic                  ac_term_valid;
-  logic                  ac_bands_op;
-  logic                  ac_position_op;
-  logic                  ac_position_needed;
-  logic                  ac_bands_needed;
-  logic                  cp_position_keeper;
-  logic                  mg_position_keeper;
-  logic                  cp_bands_write;
-  logic                  mg_bands_write;
-  logic                  ac_match_one;
-  logic                  ac_match_two;
-  logic                  ac_position_from_mg;
-  logic                  ac_position_from_hold;
-  logic [BANKS-1:0]      ac_position_from_bank;
-  logic                  ac_bands_from_csr;
-  logic [BANKS-1:0]      ac_bands_from_bank;
+  logic [BANDS_W-1:0]    bank_bands;
+  logic [1:0]            bank_position;
   logic                  cp_clk;
 
-  always_comb begin
-    spread_base = ({SUM_W{ac_from_sum}} & sum_spread) | ({SUM_W{ac_from_hold}} & hold_spread);
-    fair_base   = ({SUM_W{ac_from_sum}} & sum_fair) | ({SUM_W{ac_from_hold}} & hold_fair);
-    for (int m = 0; m < BANKS; m++) begin
-      spread_base = spread_base | ({SUM_W{ac_from_bank[m]}} & sums_read_data[m][31:0]);
-      fair_base   = fair_base | ({SUM_W{ac_from_bank[m]}} & sums_read_data[m][63:32]);
-    end
-  end
+  assign spread_base = ({SUM_W{ac_from_sum}} & sum_spread) | ({SUM_W{ac_from_bank}} & ac_bank_spread);
+  assign fair_base   = ({SUM_W{ac_from_sum}} & sum_fair) | ({SUM_W{ac_from_bank}} & ac_bank_fair);
 
   // 3:2 step
   assign spread_partial_sum   = spread_base ^ ac_spread_propagate;
@@ -279,24 +328,15 @@ module sbt_lane
     .sum      (fair_total)
   );
 
-  // state source for CP
-  assign ac_term_valid         = ac_valid & ~ac_term.csr;
-  assign ac_bands_op           = ac_valid & ac_term.csr & (ac_term.table_sel == TBL_BANDS);
-  assign ac_position_op        = ac_valid & ac_term.csr & (ac_term.table_sel == TBL_POSITION);
-  assign ac_position_needed    = ac_term_valid | (ac_position_op & ~ac_term.write);
-  assign ac_bands_needed       = ac_term_valid | (ac_bands_op & ~ac_term.write);
-  assign cp_position_keeper    = cp_valid & (~cp_term.csr | (cp_term.table_sel == TBL_POSITION));
-  assign mg_position_keeper    = mg_valid & (~mg_term.csr | (mg_term.table_sel == TBL_POSITION));
-  assign cp_bands_write        = cp_valid & cp_term.csr & cp_term.write & (cp_term.table_sel == TBL_BANDS);
-  assign mg_bands_write        = mg_valid & mg_term.csr & mg_term.write & (mg_term.table_sel == TBL_BANDS);
-  assign ac_match_one          = key_of(ac_term.basket) == key_of(cp_term.basket);
-  assign ac_match_two          = key_of(ac_term.basket) == key_of(mg_term.basket);
-  assign ac_position_from_mg   = cp_position_keeper & ac_match_one;
-  assign ac_position_from_hold = ~ac_position_from_mg & mg_position_keeper & ac_match_two;
-  assign ac_position_from_bank = {BANKS{ac_position_needed & ~ac_position_from_mg & ~ac_position_from_hold}} & bank_of(ac_term.basket);
-  assign ac_bands_from_csr     = (cp_bands_write & ac_match_one) | (mg_bands_write & ac_match_two);
-  assign ac_bands_from_bank    = {BANKS{ac_bands_needed & ~ac_bands_from_csr}} & bank_of(ac_term.basket);
-  assign state_read            = ac_position_from_bank | ac_bands_from_bank;
+  // state word for CP
+  always_comb begin
+    bank_bands    = {BANDS_W{ac_bands_from_csr}} & csr_data[BANDS_W-1:0];
+    bank_position = ({2{ac_position_two}} & mg_position) | ({2{ac_position_three}} & hold_position);
+    for (int m = 0; m < BANKS; m++) begin
+      bank_bands    = bank_bands | ({BANDS_W{ac_bands_from_bank[m]}} & state_read_data[m][BANDS_W-1:0]);
+      bank_position = bank_position | ({2{ac_position_from_bank[m]}} & state_read_data[m][57:56]);
+    end
+  end
 
   sbt_clock_gate u_cp_gate (
     .clk       (clk),
@@ -317,19 +357,14 @@ module sbt_lane
     cp_term               <= ac_term;
     sum_spread            <= spread_total;
     sum_fair              <= fair_total;
-    cp_position_from_mg   <= ac_position_from_mg;
-    cp_position_from_hold <= ac_position_from_hold;
-    cp_position_from_bank <= ac_position_from_bank;
-    cp_bands_from_csr     <= ac_bands_from_csr;
-    cp_bands_from_bank    <= ac_bands_from_bank;
+    cp_bank_bands         <= bank_bands;
+    cp_bank_position      <= bank_position;
+    cp_position_from_mg   <= ac_position_one;
+    cp_position_from_bank <= ac_position_two | ac_position_three | (|ac_position_from_bank);
   end
 
   // CP: BAND COMPARE AND POSITION
-  logic [SUM_W:0]        difference;
   logic [SUM_W-1:0]      deviation;
-  logic                  wrap_high;
-  logic                  wrap_low;
-  logic [BANDS_W-1:0]    bands;
   logic [1:0]            position;
   logic                  above_entry;
   logic                  below_entry;
@@ -338,87 +373,72 @@ module sbt_lane
   logic                  cp_term_valid;
   logic                  cp_position_write;
   logic                  cp_read;
-  logic                  position_flat;
-  logic                  enter_long;
-  logic                  enter_short;
-  logic                  leave;
+  logic                  cp_idle;
+  logic                  from_zero;
+  logic                  from_reserved;
+  logic                  from_flat;
+  logic                  from_long;
+  logic                  from_short;
   logic                  record;
+  logic                  stay;
   logic [1:0]            action;
   logic [1:0]            position_next;
   logic [63:0]           read_data;
   logic                  mg_clk;
 
-  sbt_prefix_adder #(.WIDTH(SUM_W + 1)) u_deviation (
-    .a        ({1'b0, sum_spread}),
-    .b        (~{1'b0, sum_fair}),
+  sbt_prefix_adder #(.WIDTH(SUM_W)) u_deviation (
+    .a        (sum_spread),
+    .b        (~sum_fair),
     .carry_in (1'b1),
-    .sum      (difference)
+    .sum      (deviation)
   );
 
-  assign deviation = difference[SUM_W-1:0];
-  assign wrap_high = ~difference[SUM_W] & difference[SUM_W-1];
-  assign wrap_low  = difference[SUM_W] & ~difference[SUM_W-1];
-
-  always_comb begin
-    bands    = {BANDS_W{cp_bands_from_csr}} & csr_data[BANDS_W-1:0];
-    position = ({2{cp_position_from_mg}} & mg_position) | ({2{cp_position_from_hold}} & hold_position);
-    for (int m = 0; m < BANKS; m++) begin
-      bands    = bands | ({BANDS_W{cp_bands_from_bank[m]}} & state_read_data[m][BANDS_W-1:0]);
-      position = position | ({2{cp_position_from_bank[m]}} & state_read_data[m][57:56]);
-    end
-  end
+  assign position = ({2{cp_position_from_mg}} & mg_position) | ({2{cp_position_from_bank}} & cp_bank_position);
 
   sbt_band_compare #(.SUM_W(SUM_W), .BAND_W(BAND_W)) u_entry_compare (
-    .spread    (sum_spread),
-    .fair      (sum_fair),
-    .band      (bands[BAND_W-1:0]),
-    .wrap_high (wrap_high),
-    .wrap_low  (wrap_low),
-    .below     (below_entry),
-    .above     (above_entry)
+    .spread             (sum_spread),
+    .fair               (sum_fair),
+    .band               (cp_bank_bands[BAND_W-1:0]),
+    .deviation_negative (deviation[SUM_W-1]),
+    .below              (below_entry),
+    .above              (above_entry)
   );
 
   sbt_band_compare #(.SUM_W(SUM_W), .BAND_W(BAND_W)) u_exit_compare (
-    .spread    (sum_spread),
-    .fair      (sum_fair),
-    .band      (bands[BANDS_W-1:BAND_W]),
-    .wrap_high (wrap_high),
-    .wrap_low  (wrap_low),
-    .below     (below_exit),
-    .above     (above_exit)
+    .spread             (sum_spread),
+    .fair               (sum_fair),
+    .band               (cp_bank_bands[BANDS_W-1:BAND_W]),
+    .deviation_negative (deviation[SUM_W-1]),
+    .below              (below_exit),
+    .above              (above_exit)
   );
 
   // position decision, the reserved code behaving as flat
   assign cp_term_valid     = cp_valid & ~cp_term.csr;
   assign cp_position_write = cp_valid & cp_term.csr & cp_term.write & (cp_term.table_sel == TBL_POSITION);
   assign cp_read           = cp_valid & cp_term.csr & ~cp_term.write;
-  assign position_flat     = position[1] == position[0];
-  assign enter_short       = cp_term_valid & position_flat & above_entry;
-  assign enter_long        = cp_term_valid & position_flat & below_entry;
-  assign leave             = cp_term_valid & (((position == POS_LONG) & ~below_exit) | ((position == POS_SHORT) & ~above_exit));
-  assign record            = enter_long | enter_short | leave;
+  assign cp_idle           = ~cp_term_valid & ~cp_position_write;
+  assign from_zero         = cp_term_valid & (position == POS_FLAT);
+  assign from_reserved     = cp_term_valid & (position == 2'd3);
+  assign from_flat         = from_zero | from_reserved;
+  assign from_long         = cp_term_valid & (position == POS_LONG);
+  assign from_short        = cp_term_valid & (position == POS_SHORT);
 
-  always_comb begin
-    action        = 2'd0;
-    position_next = position;
-    if (cp_position_write) begin
-      position_next = csr_data[1:0];
-    end else if (enter_long) begin
-      action        = ACT_ENTER_LONG;
-      position_next = POS_LONG;
-    end else if (enter_short) begin
-      action        = ACT_ENTER_SHORT;
-      position_next = POS_SHORT;
-    end else if (leave) begin
-      action        = ACT_EXIT;
-      position_next = POS_FLAT;
-    end
-  end
+  // Every output below is a sum of products with the compare results in the
+  // last gate, because the compares arrive last. An entry band is never
+  // negative, so above_entry and below_entry are never both set.
+  assign record    = (from_flat & above_entry) | (from_flat & below_entry) | (from_long & ~below_exit) | (from_short & ~above_exit);
+  assign stay      = (from_flat & ~above_entry & ~below_entry) | (from_long & below_exit) | (from_short & above_exit);
+  assign action[0] = (from_flat & below_entry) | (from_long & ~below_exit) | (from_short & ~above_exit);
+  assign action[1] = (from_flat & above_entry) | (from_long & ~below_exit) | (from_short & ~above_exit);
+
+  assign position_next[0] = (cp_position_write & csr_data[0]) | (cp_idle & position[0]) | (from_zero & below_entry) | (from_reserved & ~above_entry) | (from_long & below_exit);
+  assign position_next[1] = (cp_position_write & csr_data[1]) | (cp_idle & position[1]) | (from_zero & above_entry) | (from_reserved & ~below_entry) | (from_short & above_exit);
 
   always_comb begin
     case (cp_term.table_sel)
       TBL_SUMS:  read_data = {sum_fair, sum_spread};
-      TBL_BANDS: read_data = {{(64-BANDS_W){1'b0}}, bands};
+      TBL_BANDS: read_data = {{(64-BANDS_W){1'b0}}, cp_bank_bands};
       default:   read_data = {62'd0, position};
     endcase
   end
@@ -439,7 +459,7 @@ module sbt_lane
     end else begin
       mg_valid      <= cp_valid;
       rec_valid     <= record;
-      credit_return <= cp_term_valid & ~record;
+      credit_return <= stay;
       csr_done      <= cp_valid & cp_term.csr;
     end
   end
@@ -464,6 +484,7 @@ module sbt_lane
   // REGISTER OPERATION DATA
   // One lane operation is in flight at a time, so a single register carries
   // the write data from L1 to the state write and then the read data out.
+  // A BANDS write is forwarded from it until the cycle after its macro write.
   logic                  csr_capture;
   logic                  csr_clk;
 
@@ -481,6 +502,8 @@ module sbt_lane
   end
 
   // STATE MEMORIES
+  // Both macros are read one stage ahead of their loop and the word is
+  // registered, so the clock-to-output delay stays out of AC and CP.
   logic                  cp_sums_write;
   logic                  mg_position_write;
 
@@ -499,7 +522,7 @@ module sbt_lane
       .write_addr   (row_of(cp_term.basket)),
       .write_data   ({sum_fair, sum_spread}),
       .read_enable  (sums_read[m]),
-      .read_addr    (row_of(l2_term.basket)),
+      .read_addr    (row_of(in_term.basket)),
       .read_data    (sums_read_data[m])
     );
 
@@ -510,7 +533,7 @@ module sbt_lane
       .write_addr   (row_of(mg_term.basket)),
       .write_data   (state_write_data),
       .read_enable  (state_read[m]),
-      .read_addr    (row_of(ac_term.basket)),
+      .read_addr    (row_of(l2_term.basket)),
       .read_data    (state_read_data[m])
     );
   end
