@@ -2,7 +2,26 @@
   "top": "sbt_engine",
   "files": [
     "rtl/sbt_pkg.sv",
-    "rtl/sbt_[!p]*.sv"
+    "rtl/sbt_band_compare.sv",
+    "rtl/sbt_booth_mul.sv",
+    "rtl/sbt_booth_recode.sv",
+    "rtl/sbt_carry_save_adder.sv",
+    "rtl/sbt_clock_gate.sv",
+    "rtl/sbt_crossbar.sv",
+    "rtl/sbt_csr_agent.sv",
+    "rtl/sbt_csr_port.sv",
+    "rtl/sbt_engine.sv",
+    "rtl/sbt_fanout.sv",
+    "rtl/sbt_front.sv",
+    "rtl/sbt_lane.sv",
+    "rtl/sbt_merge.sv",
+    "rtl/sbt_merge_fifo.sv",
+    "rtl/sbt_prefix_adder.sv",
+    "rtl/sbt_reset_sync.sv",
+    "rtl/sbt_sram_128x64.sv",
+    "rtl/sbt_sram_256x64.sv",
+    "rtl/sbt_sync_bit.sv",
+    "rtl/sbt_update_queue.sv"
   ],
   "inc": [],
   "clocks": [

@@ -29,7 +29,7 @@ Register port budget       10 ns outside the block, each direction
 Throughput                 4.4 terms/ns (``FIGURE terms_per_ns``, workload run)
 Latency                    at most 14 cycles (``FIGURE latency_cycles``)
 SLVT share                 at most 35% of cells
-Utilization                49% routed at RTL freeze, 54% after the strip
+Utilization                49% routed at RTL freeze, 54% after the strip and its ECO
 Static IR drop             at most 3% on VDD and on VSS
 Routing                    signals on M1 to M7, a third of M7 reserved, power on M8 and M9
 =========================  ==========================================================
@@ -49,48 +49,56 @@ Cycle *c* is the work done between edge *c* and edge *c* + 1, and an update is a
    * - 0
      - IN
      - The input register at the west pins takes ``leg_valid`` and ``leg_data`` at every edge, without an enable.
-       The ``leg_ready`` flop qualifies the valid after the register, so no logic stands between the pins and the flops.
-       Register operations use an IN slot that ``leg_ready`` left empty.
-       The price and pointer read addresses are formed here, after the insertion mux.
+       A second flop copies ``leg_ready`` at every edge and qualifies the captured valid, so no logic stands between the pins and the flops.
+       The price and pointer read addresses are formed here, after the insertion mux, and the macros are read at edge 1.
+       The leg compares for forwarding and the shifted price tops for the clamp are prepared here too.
    * - 1
      - PR, CH
      - The price word and the pointer word arrive from the macros.
-       The change is the 33-bit difference of the new and stored prices, clamped to signed 24 bits.
-       The new stored price is selected from the update's price and two constant adders (stored + 2^23 - 1, stored - 2^23), never added after the clamp.
-       The result is registered at edge 2 (CH register).
+       A registered one-hot select picks the stored price from the eight macro half-words, the CH register or the WR register.
+       The new stored price is selected from the update's price and two constant sums (stored + 2^23 - 1, stored - 2^23), never added after the clamp, and registered at edge 2 (CH register).
    * - 2
      - FO
-     - The CH register writes the price macro at edge 3 with byte mask 0x0F or 0xF0.
-       The fan-out reader presents four consecutive index entries, one to each bank.
-       A short fall-through update queue sits between CH and FO.
+     - The clamped change is formed from the CH register, and the CH register writes the price macro at edge 3 with byte mask 0x0F or 0xF0.
+       The update enters a five-entry update queue, which falls through when empty.
+       The fan-out reader presents four consecutive index entries of the queue head, one to each bank.
    * - 3
      - IX
      - Index entries arrive and each gets its lane (basket mod ``LANES``).
-       We issue the longest run of the group, in entry order, whose lanes are distinct and have credits, and keep the rest in a residual register for the next cycles.
+       We issue the longest run of the group, in entry order, whose lanes are distinct and have credits, and register the issued terms at edge 4.
+       The rest waits in the residual register.
    * - 4
      - XB
      - A 4 x ``LANES`` crossbar steers one term to each lane input register (edge 5).
-   * - 5, 6
-     - L1, L2
-     - Two radix-4 Booth multipliers a lane (change x ratio, change x weight), reduced to carry-save form in the low 32 bits.
-       The sums read address is presented in L2.
+   * - 5
+     - L1
+     - Booth recoding of ratio and weight. A register operation recodes zero, so its products are zero.
+       The sums macro is read at edge 6 at the address in the lane input register.
+   * - 6
+     - L2
+     - Two radix-4 Booth multipliers a lane (change x ratio, change x weight), reduced to carry-save form in the low 32 bits and registered at edge 7 as half-adder terms.
+       The sums word, or the sum at distance 2 or 3, goes into the sums bank register at edge 7.
+       The basket compares for forwarding are made here, and the state macro is read at edge 7 at the address in the L2 register.
    * - 7
      - AC
-     - Spread and fair value are the forwarded or read sums plus the products (3:2 compressor, 32-bit adder), registered at edge 8.
-       The bands and position address is presented.
+     - The base is the sum register (distance 1) or the sums bank register.
+       Spread and fair value are the base plus the products (one 3:2 level, 32-bit adder), registered at edge 8 in the sum register.
+       The bands and the position, read or forwarded, go into the state bank register at edge 8.
    * - 8
      - CP
-     - Deviation against the entry and exit bands, next position and trigger decision, registered at edge 9.
+     - Deviation, the four band compares, next position and trigger decision, registered at edge 9.
+       The sum register writes the sums macro at edge 9.
    * - 9
      - MG
-     - The record goes into the lane's merge FIFO at edge 10.
-       A term without a record returns its credit.
+     - The record goes into the lane's merge FIFO at edge 10, and an update's term without a record returns its credit.
+       The position register writes the state macro at edge 10.
    * - 10, 11
      - OUT
      - The oldest FIFO head (7-bit record tag, then entry index) goes to the output register at the east pins, and ``trig_valid`` is high from edge 11.
 
 Latency from acceptance to ``trig_valid`` is 11 cycles without contention.
 The limit is 14, and we keep the three spare cycles for wire pipeline stages where placement asks for them (the crossbar and the merge column).
+A stage added to one lane goes into every lane alike, because the merge orders records by tag and entry index and needs the same latency from issue to FIFO in every lane.
 
 With one update accepted every cycle and four terms each, four lanes carry 4 terms / 0.909 ns = 4.40 terms/ns.
 That is the throughput target itself, so there is no margin.
@@ -100,36 +108,82 @@ An update with *n* index entries needs ceil(*n*/4) fetch cycles when no group ho
 The 5-bit count allows up to 31 entries, so at most eight fetch cycles without splits.
 A leg without entries only updates its stored price.
 
+The residual register is loaded with the whole group in every fresh cycle and holds it through a split, while a pending mask marks the entries still to issue.
+Its load enable and the choice between macro data and residual are both flops, so the index read data passes only the rotation to entry order and one mux before the issue decision.
+Each lane's credit counter also keeps a registered has-credit flag, and the counter plus the returns is formed early, so the late issue decision only selects between two values.
+
 Loops and forwarding
 --------------------
 
 Three loops must close in one cycle and cannot be pipelined.
 
-- Stored price (CH register, forward mux, subtract and select, CH register).
-- Accumulate (sum register, forward mux, 3:2 compressor, 32-bit adder, sum register).
-- Compare (position register, forward mux, next-state logic, position register).
+- Stored price (CH register, one-hot select, compares and constant adders, price select, CH register).
+- Accumulate (sum register, base select, 3:2 level, 32-bit adder, sum register).
+- Compare (position register, position select, next-state logic, position register).
 
-The multipliers, the band subtractions and the SRAM reads are placed around these loops.
-Each loop's result is written to its macro at the edge after it is registered, and a write register holds it during that cycle.
-A read at the same edge as the write returns the old word, so a term at distance 2 takes the write register.
+Each result is written to its macro at the edge after it is registered.
+A read at the same edge as that write returns the old word, so a term whose read comes no later than that write takes the result from a register.
+The write register is a copy of the result register taken at the write edge (WR in the front end, a hold register for the sums and one for the position in each lane).
+The only forward inside each loop is distance 1, from the result register itself.
 
-==============  ==================  ===============  ===============  ======================
-Loop            Result registered   Distance 1       Distance 2       Distance 3 and more
-==============  ==================  ===============  ===============  ======================
-Stored price    edge 2 (CH)         CH register      WR register      price macro
-Sums            edge 8 (AC)         sum register     write register   sums macro
-Position        edge 9 (CP)         CP register      write register   state macro
-==============  ==================  ===============  ===============  ======================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 10 18 18 14 12
 
-Forwarding in CP is byte-granular.
-The bands part and the position part of the forwarded word each have their own valid, so a BANDS write and a position change forward independently.
-Leg and basket equality flags may be compared one cycle early to keep them off the loops.
+   * - Loop
+     - Registered
+     - Written
+     - Distance 1
+     - Distance 2
+     - Distance 3
+     - Macro
+   * - Stored price
+     - edge 2 (CH)
+     - edge 3
+     - CH register
+     - WR register
+     - price macro
+     - 3 and more
+   * - Sums
+     - edge 8
+     - edge 9
+     - sum register
+     - sum register
+     - write register
+     - 4 and more
+   * - Position
+     - edge 9
+     - edge 10
+     - position register
+     - position register
+     - write register
+     - 4 and more
 
-An SRAM read into AC or CP starts about 240 ps into its cycle (218 ps derated by 10%, an estimate) and must reach the loop register within 909 - 27 = 882 ps less setup.
+The price macro is read in the stored-price cycle itself, and its word passes one AND-OR of the registered select before the compares.
+The lanes read both macros a stage ahead of their loop and register the word in a bank register. The sums word is read at edge 6 and registered at edge 7, and the state word is read at edge 7 and registered at edge 8.
+The term three ahead writes the macro at the edge of the read, so the macro serves distance 4 and more.
+Distances 2 and 3 are selected into the bank register's input, from the sum register and the write register in L2 and from the position register and the write register in AC, so they add nothing to the loops.
+The macro clock-to-output (218 ps, 240 ps derated) lies outside both lane loops.
+
+Bands change only by register writes, and only one lane register operation is in flight at a time.
+The register-operation data register holds a BANDS write's data until the cycle after its macro write, so bands at distances 1 to 3 come from that register.
+The bands and the position are forwarded independently, so a BANDS write and a position change never mask each other.
+Leg compares are made in IN and basket compares in L2, and reach the loops only as registered selects.
+
+The clamp is found by compares rather than by a 33-bit difference.
+With shifted = price + 2^23, the change fits in 24 bits exactly when shifted - stored lies in [0, 2^24), which is when the top bits of shifted equal those of stored, plus one on a borrow from the low 24 bits.
+Both candidate tops are formed in IN and registered, so the loop holds only the compares, the two constant adders and the price select.
+A change that does not fit is at least 2^23 away, so its sign follows from bits [31:23].
+The low 24 bits of the difference, the fit and the sign are registered with the CH register, and the clamped change is formed after it, outside the loop.
 
 Sums are 32-bit two's complement and wrap.
 Products keep their low 32 bits, so the wrap cancels in the deviation as long as the true deviation fits in 31 bits.
 A clamped change moves the stored price by the clamped amount, so the sums stay exact functions of the stored prices.
+
+The deviation and the four band compares start together from the sum register.
+Each compare is one 3:2 row and one carry chain over spread, fair and band (spread - fair + band for deviation < -band, band - spread + fair for deviation > band), so none waits for the deviation.
+A band is never negative and lies below 2^28, so deviation + band cannot overflow when the deviation is negative, nor band - deviation when it is not.
+The top bit of the wrapped sum is then the sign, the deviation's own sign decides the other case, and no wrap correction is needed.
 
 Memories
 ========
@@ -196,10 +250,10 @@ Merge and credits
 =================
 
 The lanes have a fixed latency and never stall, so backpressure is handled by credits.
-A term takes a credit of its lane at IX.
+A term of an update takes a credit of its lane at IX.
 The credit comes back when the term leaves CP without a record (cycle 9), or when its record leaves the FIFO.
 Credit counters sit in the fan-out reader and start at the FIFO depth.
-Register operations on lane state take no credit and write no record.
+Register operations on lane state take no credit, write no record and return no credit, because credits return only for terms of updates.
 
 The FIFO must cover the credit round trip and a small spare:
 
@@ -224,8 +278,17 @@ The 22-bit sequence is never compared, because it wraps every 2^22 x 0.909 ns = 
 This is the one port that does not meet a flop first, because a registered ready would send a record twice or lose one.
 Its fanout is 104 data flops, ``trig_valid`` and the four pops, about 110 loads.
 
-A short update queue between CH and FO absorbs fan-out stalls.
-``leg_ready`` comes from a flop, so it falls one cycle ahead, while the queue can still take every update already in IN and CH and the one that the next edge can accept.
+The update queue between CH and FO absorbs fan-out stalls.
+The ``leg_ready`` flop is the only grant of an IN slot, and it is set one cycle ahead of the slot.
+A waiting table operation claims the slot instead and holds ``leg_ready`` low for it, so an operation needs no free cycle in the traffic.
+A slot goes to an update or an operation only if the queue could still take everything in flight with nothing leaving:
+
+::
+
+   queue entries + CH + P1 + IN + slot already granted + slot now granted  <=  5
+
+P1 is the register at edge 1 that holds the update during PR.
+With an empty queue the sum is 5 in every cycle of full-rate traffic, so five entries is the least depth that keeps ``leg_ready`` high.
 
 Register port
 =============
@@ -248,7 +311,7 @@ REQ        1               The acknowledge is seen high. Read data is captured i
 WAIT       0               Acknowledge and busy are both seen low. The state goes to IDLE.
 =========  ==============  ==================================================================
 
-``csr_ack`` falls when the registered ``csr_req`` is low, whatever the core domain does.
+``csr_ack`` is formed from the ``csr_req`` pin rather than its register, so it falls at the first ``clk_csr`` edge that sees ``csr_req`` low, whatever the core domain does, and never rises after the host has dropped an access.
 
 Core side, on ``clk``:
 
@@ -258,14 +321,22 @@ State      Ack, busy     Leaves when
 IDLE       0, 0          The request is seen high. The operation fields are captured and the state
                          goes to BUSY.
 BUSY       0, 1          Control and status operations take effect at the edge that enters DONE.
-                         Table operations are handed to the front end and finish on its done signal.
+                         Table operations are handed to the front end and finish on the done
+                         signal of the unit that performs them.
 DONE       1, 1          The request is seen low. The state goes to IDLE.
 =========  ============  ============================================================================
 
 Control and status registers are served by the agent directly, so they answer in bounded time while ``trig_ready`` holds the pipeline.
-Table operations enter the pipeline in an empty IN slot and reach their table in the stage that an update would.
-PRICE and POINTER act in the front end, INDEX at FO, SUMS at AC, and BANDS and POSITION at CP.
+The port carries one operation at a time, however, so a table operation that waits behind held ``trig_ready`` also holds back any status read.
+The host therefore reads status before it issues a table operation while ``trig_ready`` is held.
+
+Table operations enter the pipeline in the IN slot that ``leg_ready`` leaves empty and reach their table in the stage that an update would.
+PRICE and POINTER act in the front end, INDEX at FO, SUMS at AC and POSITION at CP, and a BANDS write reaches the state macro with the position writes at edge 10.
 Lane state operations travel as terms with the ``csr`` flag set and report completion in cycle 9.
+
+A CONTROL or STATUS write captured before a core reset would still find its request level high afterwards, and would enable the engine or clear STATUS.stale without a reload.
+The agent therefore keeps a flag that every core reset sets and that clears once the request level is seen low.
+While the flag is set, CONTROL and STATUS writes are acknowledged without effect, and reads and table operations go ahead.
 
 Crossings
 ---------
@@ -297,12 +368,12 @@ The port's acknowledge and busy synchronizers reset to 1, so after its own reset
      - Agent goes to IDLE. Nothing is performed, since the request level is low.
    * - Core reset, operation in BUSY
      - Keeps the request high and waits.
-     - The operation is aborted. After the reset the agent sees the request and performs it again with the same data.
+     - The operation is aborted. After the reset the agent sees the request, performs a read or table operation again with the same data, and acknowledges a CONTROL or STATUS write without effect.
    * - Core reset after the acknowledge (DONE)
      - ``csr_ack`` stays high until ``csr_req`` falls.
      - DONE is held while the request is high, then IDLE.
    * - Port reset, core idle
-     - ``csr_ack`` low, request low, waits until acknowledge and busy read low.
+     - ``csr_ack`` low, request level cleared at once, waits until acknowledge and busy read low.
      - Sees no request.
    * - Port reset, operation under way
      - ``csr_ack`` low. The late acknowledge is never passed on.
@@ -310,18 +381,23 @@ The port's acknowledge and busy synchronizers reset to 1, so after its own reset
 
 A control or status operation never repeats, because its effect and DONE come at the same edge.
 A table write can take effect twice after a core reset, always with the same data.
+After a port reset a request is registered from the first cycle after the reset ends and is answered about six ``clk_csr`` cycles later, once the core's acknowledge and busy levels have passed the port's synchronizers.
 
 Resets
 ======
 
 Each domain has one synchronizer (``sbt_reset_sync``) followed by two ordinary flops.
 
-- The synchronizer's two flops are the only ones with an asynchronous reset. They assert at once and release through both stages.
+- The synchronizer's two flops assert at once and release through both stages.
 - The first ordinary flop gives ``rst_early``, which only the ``leg_ready`` flop uses.
 - The second gives ``rst``, the synchronous reset of every other control flop of the domain. Datapath flops have no reset.
 
 Assertion as well as release is therefore clocked, and timed by STA like any other path.
 No partly reset state can reach an SRAM write, and no ASAP7 scan flop needs an asynchronous reset.
+
+The one exception is the register port's request level flop, which the port's synchronizer output clears asynchronously as soon as ``rst_csr_n`` falls.
+With both resets applied from a random state the core can leave reset first, and a request level that waited two ``clk_csr`` edges for ``rst`` would make it perform whatever operation the port held.
+Besides the two synchronizer flops of each domain it is the only flop with an asynchronous clear, and it is kept off the scan chains.
 
 =====  ====================================================================================
 Edge   After ``rst_n`` falls (edge 1 is the first ``clk`` edge after it)
@@ -329,7 +405,8 @@ Edge   After ``rst_n`` falls (edge 1 is the first ``clk`` edge after it)
 1      ``rst_early`` high
 2      ``rst`` high, ``leg_ready`` low
 3      Pipeline, FIFOs, credits, counters and CONTROL.enable take their reset values,
-       STATUS.stale is set, the agent resets as above and ``trig_valid`` is low
+       STATUS.stale and the agent's reset flag are set, the agent resets as above and
+       ``trig_valid`` is low
 =====  ====================================================================================
 
 ``leg_ready`` is low for edge 3, the first edge at which the pipeline is in reset, so no update is accepted into logic under reset.
@@ -370,8 +447,9 @@ Clock wires are estimated on M5, their real layer.
 The IN and OUT register columns stay within 30 ps of the mean arrival, the tighter of 30 ps and 5% of the period (45 ps).
 ``clk_csr`` drives the register port domain alone.
 
-Clock gates are ICG cells behind ``sbt_clock_gate``.
-Each lane's pipeline registers are gated by term valid, and each merge FIFO by its write enable.
+Clock gates are ICG cells behind ``sbt_clock_gate``, and they gate data registers only.
+Each lane's stage registers are gated by the valid of the stage before, the crossbar's lane terms by their valid, each slot of the update queue and of the merge FIFOs by its write, and the output data register by its load.
+Valids, pointers, counts, credits and the record tag run on the free clock, so the single clearing edge of a reset reaches every one of them.
 ``test_mode`` drives every gate's test enable, so all gated clocks run in ``shift``.
 
 Scan
@@ -381,7 +459,7 @@ Sixteen chains, fifteen on ``clk`` and one on ``clk_csr``, so no chain mixes clo
 Our own script swaps the flops for SDFHx1 at the floorplan, because the flow's scan replacement does not work on ASAP7.
 SDFHx1 has only QN, so the chains invert.
 The chains are stitched by location after global placement.
-Reset and bit synchronizers stay out of the chains, and no chain ends on a synchronizer's first stage.
+Reset and bit synchronizers and the register port's request level flop stay out of the chains, and no chain ends on a synchronizer's first stage.
 A ``clk`` chain holds ceil(*N* / 15) flops, with *N* the domain's flop count from the first synthesis.
 
 Floorplan
@@ -447,7 +525,7 @@ Buffers and hold cells        23%    BUFx2 to BUFx4, HB1xp67         0.08
 Weighted mean                                                        0.14
 ============================  =====  ==============================  ============
 
-The flop share follows from about 10,000 flops (estimate), of which 5,300 hold the merge FIFOs (4 x 12 x 111 bits with the tag).
+The flop share follows from about 10,000 flops (10,892 at the first placement), of which 5,300 hold the merge FIFOs (4 x 12 x 111 bits with the tag).
 The outline takes the whole planned count of 50,000 at placement and adds the growth after placement on top.
 Part of the buffer row in the size table only appears after placement, so this errs toward a larger core, and the first routed pass settles it.
 ASAP7 blocks of this size have grown 8 to 24% in cell area from the scan netlist to routing, more the further timing was missed.
@@ -455,16 +533,21 @@ ASAP7 blocks of this size have grown 8 to 24% in cell area from the scan netlist
 At 2.2:1 the planning core is sqrt(2.2 x 41,400) = 302 um wide and 137 um tall.
 With a core margin *m* of about 2 um on each side the die is about 306 um x 141 um.
 These are planning figures.
-The outline is fixed at RTL freeze from the first routed pass, so that the routed base revision reads 49%, and the die area then joins the limits.
+The first placement came out larger than this plan (see Size), and the floorplan script sized its core from the synthesized cell area at 318.8 um x 142.6 um.
 
-The reduced revision loses 0.09 x *H*\ :sub:`die` of core height with its cell and macro area unchanged:
+The reduced revision loses 0.09 x *H*\ :sub:`die` of core height with its cell and macro area unchanged, and the ECO adds its buffers on top:
 
 ::
 
-   U_strip = U_base x H_core / (H_core - 0.09 x H_die)
-           = 0.49 x 137 / (137 - 0.09 x 141) = 0.49 x 137 / 124.3 = 54.0%
+   U_strip = U_base x H_core / (H_core - 0.09 x H_die) + a
+   a       = ECO cell area / reduced core area
 
-The ECO's buffers come on top of that, and both figures are reported.
+   at U_base = 49%:   0.49 x 137 / (137 - 0.09 x 141) = 0.49 x 137 / 124.3 = 54.0%, before the ECO
+
+A base at 49% therefore leaves no room for the ECO.
+The base outline is fixed at RTL freeze from the first routed pass so that the reduced revision plus an ECO allowance stays within 54%, that is U_base <= (0.54 - a) x 124.3 / 137.
+An allowance of half a point, for example, puts the base at 48.5%.
+The die area then joins the limits, and both utilizations are reported.
 
 Macro places
 ------------
@@ -590,47 +673,95 @@ The macros draw 51 / 0.63 = 81 mA of the 129 mA, so the straps over the macro co
 Size
 ====
 
+The planned figures are set against the first synthesis and placement of ``LANES`` = 4.
+The placed figures are from that first placement and are not final, because the clock tree and the hold buffers are still to come.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 48
+   :widths: 40 16 16 12 16
 
    * - Unit
-     - Estimate
-     - Basis
-   * - Four lanes (multipliers, accumulate, compare, forwarding, pipeline, merge FIFO)
+     - Planned
+     - Placed cells
+     - Flops
+     - Area (um2)
+   * - Merge and output (lane FIFOs, oldest head, output register)
+     - 1,500
+     - 10,459
+     - 5,605
+     - 2,643
+   * - Four lanes
      - 24,000
-     - Per lane two Booth multipliers, two 32-bit adders, the band compares and 12 x 111 FIFO bits
-   * - Front end (input, change, forwarding, queue, fan-out reader, index registers)
-     - 5,000
-     - 33-bit subtract, constant adders, update queue, four index entry registers
+     - 28,842
+     - 2,880
+     - 3,889
+   * - Fan-out reader
+     - 5,000 with the front end
+     - 4,132
+     - 651
+     - 559
+   * - Front end (input, change, update queue)
+     -
+     - 3,179
+     - 755
+     - 516
+   * - Register agent
+     - 2,500 with the port
+     - 1,951
+     - 325
+     - 280
+   * - Register port
+     -
+     - 237
+     - 236
+     - 86
    * - Crossbar
      - 1,500
-     - 4 x ``LANES`` steering of terms of about 106 bits
-   * - Merge and output
-     - 1,500
-     - Oldest-head select and the 104-bit output register
-   * - Register port and status
-     - 2,500
-     - Five 32-bit counters, the held operation and read data on both sides
-   * - Clock tree, repair and hold buffers
-     - 15,000
-     - 1,734 SRAM inputs and about 10,000 flops
-   * - Total as placed
-     - 49,500
+     - 1,272
+     - 432
+     - 236
+   * - Reset synchronizers and top-level logic
      -
+     - 481
+     - 8
+     - 42
+   * - Taps
+     -
+     - 6,959
+     -
+     - 203
+   * - Repair and port buffers
+     - 15,000 with tree and hold
+     - 1,552
+     -
+     - 134
+   * - Total
+     - 49,500
+     - 59,064
+     - 10,892
+     - 8,587
+
+The same netlist gave 52,331 cells at synthesis.
+Each lane holds about 7,200 cells and 720 flops in the netlist placed, which predates the registered macro reads.
+With those reads a lane has about 840 flops.
+
+The plan counted the FIFO bits in the lanes and gave the merge 1,500 cells for the head select and the output register.
+As built, the FIFOs sit in the merge and hold 4 x 12 x 111 = 5,328 bits in flops behind a 12-way head select in each lane, so that estimate was far too low.
+The plan's 50,000 cells as placed became about 59,000 at the first placement, with the clock tree and hold buffers still to come.
+
+``LANES`` = 2 would remove two lanes and half of the merge, about 25,000 cells, and could not reach 4.4 terms/ns.
+``LANES`` = 4 is nearer to the planned 50,000 cells, so it is kept.
 
 The SRAM inputs are 9 x 74 on ``fakeram_256x64`` and 12 x 89 on ``sram_128x64_1r1w``, 1,734 in all.
 Each ``fakeram`` input needs about 50 ps of hold at every corner, which can take several buffers an input.
-These counts are estimates.
-The first synthesis counts cells per unit, ``LANES`` is then set to 2 or 4 to come nearest 50,000 cells as placed, and this table is corrected if four lanes are still off that figure.
 
 Figures from runs
 =================
 
-Nothing below has been measured yet.
 Each figure is set by the run named and recorded with it.
+Only the first run below has been made, and the others are still to run.
 
-- The first synthesis gives the cell count per unit and the flop count, and sets ``LANES``.
+- The first synthesis and placement gave the cell count per unit and the flop count (see Size), and set ``LANES`` to 4.
 - The first routed pass gives routed utilization and the die and core areas, and fixes the outline at RTL freeze.
 - ``signoff run`` on the routed database gives setup and hold slack per mode and corner, port skew and IR drop.
 - The bench runs ``+test=workload`` and ``+test=latency`` give ``terms_per_ns`` and ``latency_cycles``.
