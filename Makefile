@@ -1,0 +1,92 @@
+DESIGN    := sbt_engine
+BUILD     := build/$(DESIGN)
+NUM_CORES ?= 8
+OPENROAD  ?= openroad
+SIGNOFF   ?= signoff
+
+# The platform rewrites DONT_USE_CELLS, so the full list goes on the command
+# line. DFFHQx4 has no scan twin, and leaving it out makes Yosys map to
+# DFFHQN, which the scan swap understands.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(BUILD) \
+	RESULTS_DIR=$(CURDIR)/$(BUILD) \
+	LOG_DIR=$(CURDIR)/$(BUILD)/logs \
+	REPORTS_DIR=$(CURDIR)/$(BUILD)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(BUILD)/objects \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE)' \
+	SDC_FILE=$(abspath $(SDC_FILE)) \
+	SRAM_DIR=$(abspath $(SRAM_DIR))
+
+RTL_FILES ?= rtl/sbt_pkg.sv $(filter-out rtl/sbt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILE  ?= constraints/func.sdc
+SRAM_DIR  ?= macros/sram_128x64_1r1w
+SRAM_VIEWS = $(SRAM_DIR)/sram_128x64_1r1w.lef $(SRAM_DIR)/sram_128x64_1r1w.lib
+
+.PHONY: all synth floorplan place early check clean FORCE
+all: place
+
+# CONTENT HASHES
+# A stage is redone when the hash of its inputs changes. Each hash file is
+# rewritten only when its content differs, so its date moves only then.
+config_section = awk '/^\# [A-Z ]+$$/ { keep = ($$0 ~ /$(1)/) } keep' flow/config.mk
+
+SYNTH_INPUTS     = $(RTL_FILES) $(wildcard $(dir $(SDC_FILE))*.sdc) $(SRAM_VIEWS)
+FLOORPLAN_INPUTS = flow/floorplan.py flow/post_floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
+                   flow/pdn.tcl flow/check_supply.tcl flow/check_constraints.tcl flow/fastroute.tcl flow/scan.tcl
+PLACE_INPUTS     = flow/scan_stitch.tcl flow/scan_enable.tcl flow/scan.tcl flow/place_checks.tcl flow/check_supply.tcl \
+                   flow/check_constraints.tcl flow/report_place.tcl
+
+$(BUILD)/hash/synth.sha: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(SYNTH_INPUTS); \
+	   $(call config_section,SOURCES|MACROS|LIBRARIES|SYNTHESIS); \
+	   echo '$(DONT_USE)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synth inputs changed"; fi
+
+$(BUILD)/hash/floorplan.sha: $(BUILD)/1_synth.odb FORCE
+	@{ sha256sum $(BUILD)/1_2_yosys.v $(BUILD)/1_synth.sdc $(FLOORPLAN_INPUTS); \
+	   $(call config_section,FLOORPLAN|ROUTING|REPAIR); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "floorplan inputs changed"; fi
+
+$(BUILD)/hash/place.sha: $(BUILD)/hash/floorplan.sha FORCE
+	@{ cat $<; sha256sum $(PLACE_INPUTS); $(call config_section,PLACEMENT); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "placement inputs changed"; fi
+
+# STAGES
+synth: $(BUILD)/1_synth.odb
+$(BUILD)/1_synth.odb: $(BUILD)/hash/synth.sha
+	$(FLOW) clean_synth
+	$(FLOW) synth RTL_FILES='$(abspath $(RTL_FILES))'
+	$(OPENROAD) -python -no_splash -exit flow/unit_cells.py $@ 2>/dev/null > $(BUILD)/reports/synth_units.txt
+	cat $(BUILD)/reports/synth_units.txt
+
+floorplan: $(BUILD)/2_floorplan.odb
+$(BUILD)/2_floorplan.odb: $(BUILD)/hash/floorplan.sha
+	$(FLOW) clean_floorplan
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/floorplan.py RUN_LOG_NAME_STEM=2_0_floorplan_plan
+	$(FLOW) do-floorplan
+
+place: $(BUILD)/3_place.odb
+$(BUILD)/3_place.odb: $(BUILD)/hash/place.sha | $(BUILD)/2_floorplan.odb
+	$(FLOW) clean_place
+	$(FLOW) do-place
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_6_place_report \
+		> $(BUILD)/reports/3_place_timing.rpt
+	$(OPENROAD) -python -no_splash -exit flow/unit_cells.py $@ 2>/dev/null > $(BUILD)/reports/place_units.txt
+	$(OPENROAD) -python -no_splash -exit flow/layout_image.py $@ $(BUILD)/reports/layout.png
+	grep "^worst slack\|^tns" $(BUILD)/reports/3_place_timing.rpt
+	cat $(BUILD)/reports/place_units.txt
+
+# CHECKS
+early: $(BUILD)/3_place.odb
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_CORES) --early $< --out build/signoff-early
+
+check: $(BUILD)/3_place.odb
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan
+
+clean:
+	rm -rf $(BUILD)

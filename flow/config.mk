@@ -1,0 +1,89 @@
+export DESIGN_NAME = sbt_engine
+export PLATFORM    = asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR    := $(PROJECT_DIR)/flow
+
+# SOURCES
+# The package must come first, since every unit imports it.
+RTL_FILES ?= $(PROJECT_DIR)/rtl/sbt_pkg.sv \
+             $(filter-out %/sbt_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE     ?= $(PROJECT_DIR)/constraints/func.sdc
+# The flow drops SDC_FILE after synthesis, and the checks read it again.
+export FLOW_SDC      = $(SDC_FILE)
+
+# MACROS
+SRAM_DIR ?= $(PROJECT_DIR)/macros/sram_128x64_1r1w
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SRAM_DIR)/sram_128x64_1r1w.lef
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(SRAM_DIR)/sram_128x64_1r1w.lib
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+
+# LIBRARIES AND CORNERS
+# LVT first gives the flops and clock buffers; SLVT is last so that repair
+# reaches for it only where LVT cannot close a path.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+# Both macros have a typical view only, so the same file serves both corners.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000
+export SYNTH_REPEATABLE_BUILD  = 1
+export SYNTH_ARGS              = -noabc
+export ABC_AREA                = 0
+export ABC_CLOCK_PERIOD_IN_PS  = 909
+# The stock full-adder map gives ripple chains that miss the clock.
+export ADDER_MAP_FILE =
+
+# FLOORPLAN
+# Die and core come from flow/floorplan.py, written before this stage runs.
+export FLOORPLAN_PLAN ?= $(RESULTS_DIR)/plan
+-include $(FLOORPLAN_PLAN)/floorplan.mk
+
+export FP_UTILIZATION   = 49
+export FP_CELL_GROWTH   = 16
+export FP_GROWTH_LIMITS = 8 24
+export FP_ASPECT        = 2.2
+export FP_MACRO_KEEPOUT = 12
+export FP_STRIP         = 9
+export FP_PIN_CEILING   = 80
+export FP_CHANNEL       = 18
+export FP_MACRO_HALO    = 2
+export FP_BAND_PITCH    = 11.52
+export FP_BAND_SHARE    = 0.3333
+
+# The reset and clock-domain synchronizers keep plain flops and stay off the
+# scan chains.
+export SCAN_EXCLUDE = u_reset_core|u_reset_csr|sync
+export SCAN_CHAINS  = 16
+
+export MACRO_ROWS_HALO_X   = $(FP_MACRO_HALO)
+export MACRO_ROWS_HALO_Y   = $(FP_MACRO_HALO)
+export MACRO_PLACE_HALO    = $(FP_MACRO_HALO) $(FP_MACRO_HALO)
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/post_floorplan.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/check_supply.tcl
+export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
+
+# PLACEMENT
+export PLACE_DENSITY        = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL        = $(FLOW_DIR)/scan_enable.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+# The global router counts the reserved bands as M7 obstructions, which take
+# a third of its M7 capacity, so M7 keeps the stock derating of 0.25 on top.
+export M7_ADJUSTMENT     = 0.25
+
+# TIMING REPAIR
+export HOLD_SLACK_MARGIN = 20
