@@ -26,7 +26,7 @@ SDC_FILE  ?= constraints/func.sdc
 SRAM_DIR  ?= macros/sram_128x64_1r1w
 SRAM_VIEWS = $(SRAM_DIR)/sram_128x64_1r1w.lef $(SRAM_DIR)/sram_128x64_1r1w.lib
 
-.PHONY: all synth floorplan place early check clean FORCE
+.PHONY: all synth floorplan place early check clean ci test xcheck function cases FORCE
 all: place
 
 # CONTENT HASHES
@@ -87,6 +87,23 @@ early: $(BUILD)/3_place.odb
 
 check: $(BUILD)/3_place.odb
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan
+
+# FUNCTION
+test:
+	python3 -m pytest -q tests
+
+cases:
+	python3 model/make_cases.py
+
+xcheck:
+	scripts/xcheck.sh build/xcheck
+
+function:
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff-function
+
+# CONTINUOUS INTEGRATION
+ci:
+	NUM_CORES=$(NUM_CORES) scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)
