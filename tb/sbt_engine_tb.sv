@@ -172,6 +172,27 @@ module sbt_engine_tb;
 
   expected_t expected_q[$];
 
+  // Values that the last updates replaced, since a core reset may cut them off
+  // anywhere in the pipeline
+  localparam int FLIGHT_UPDATES = 64;
+  localparam int PRIOR_PRICE = 0;
+  localparam int PRIOR_SUMS = 1;
+  localparam int PRIOR_POSITION = 2;
+
+  typedef struct packed {
+    longint      update;
+    int          kind;
+    int          key;
+    logic [63:0] value;
+  } prior_t;
+
+  prior_t prior_q[$];
+
+  // Values one basket takes while a read of it is open
+  int          watch_basket = -1;
+  logic [63:0] watch_sums[$];
+  logic [1:0]  watch_positions[$];
+
   // Records read from a case file, checked beside the model
   logic [103:0] file_records_q[$];
   bit           use_file_records = 1'b0;
@@ -241,6 +262,22 @@ module sbt_engine_tb;
   longint      window_records1 = 0;
   real         last_progress = 0.0;
 
+  function automatic void note_prior(int kind, int key, logic [63:0] value);
+    prior_t prior;
+    prior.update = accepted_total;
+    prior.kind = kind;
+    prior.key = key;
+    prior.value = value;
+    prior_q.push_back(prior);
+  endfunction
+
+  function automatic bit is_prior(int kind, int key, logic [63:0] value);
+    foreach (prior_q[i])
+      if (prior_q[i].kind == kind && prior_q[i].key == key && prior_q[i].value == value)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // MODEL OF ONE UPDATE
   function automatic void model_update(input logic [63:0] word);
     int          leg;
@@ -254,6 +291,9 @@ module sbt_engine_tb;
     leg = int'(word[63:54]);
     price = word[53:22];
     seq_number = word[21:0];
+    while (prior_q.size() > 0 && prior_q[0].update + FLIGHT_UPDATES < accepted_total)
+      void'(prior_q.pop_front());
+    note_prior(PRIOR_PRICE, leg, {32'b0, m_price[leg]});
     difference = longint'({32'b0, price}) - longint'({32'b0, m_price[leg]});
     change = difference;
     if (difference > 64'sd8388607)
@@ -289,6 +329,8 @@ module sbt_engine_tb;
       basket = int'(entry_word[8:0]);
       ratio = longint'($signed(entry_word[24:9]));
       weight = longint'($signed(entry_word[40:25]));
+      note_prior(PRIOR_SUMS, basket, {m_fair[basket], m_spread[basket]});
+      note_prior(PRIOR_POSITION, basket, {62'b0, m_position[basket]});
       spread_product = change * ratio;
       fair_product = change * weight;
       spread = m_spread[basket] + spread_product[31:0];
@@ -326,6 +368,10 @@ module sbt_engine_tb;
         end
       endcase
       m_position[basket] = position;
+      if (basket == watch_basket) begin
+        watch_sums.push_back({fair, spread});
+        watch_positions.push_back(position);
+      end
       m_terms++;
       terms_total++;
 
@@ -600,6 +646,10 @@ module sbt_engine_tb;
     end
     held_valid = trig_valid && !trig_ready && rst_n;
     held_data = trig_data;
+
+    // A record is offered only when the model holds one
+    if (started && rst_low_edges == 0 && trig_valid && expected_q.size() == 0)
+      fail($sformatf("trig_valid high with no record expected: %s", record_text(trig_data)));
 
     // Core reset at the ports
     if (started && rst_low_edges >= 3 && leg_ready)
@@ -1518,13 +1568,157 @@ module sbt_engine_tb;
     readback_config(1'b0);
   endtask
 
+  // BUBBLES AND LANE REGISTER OPERATIONS
+  // Baskets of local index 0, 1 and 127 in every lane, each with a leg of one term.
+  // Local index 0 is included because it is what an empty slot with cleared fields
+  // would address.
+  int bubble_baskets[$];
+
+  function automatic int bubble_leg(int basket);
+    foreach (bubble_baskets[i])
+      if (bubble_baskets[i] == basket)
+        return 740 + i;
+    return -1;
+  endfunction
+
+  task automatic define_bubble_tables();
+    int lists[6][$];
+    int entry;
+    bubble_baskets = '{0, 1, 2, 3, 4, 5, 6, 7, 508, 509, 510, 511};
+    foreach (bubble_baskets[i]) begin
+      define_basket(bubble_baskets[i], range(200, 3000), range(0, 1000), 0, 0);
+      define_entry(1600 + i, bubble_baskets[i], range(-50, 50), range(-50, 50));
+      define_leg(740 + i, 1600 + i, 1, 32'h5000_0000 + (rand32() & 32'h0FFF_FFFF), 400);
+    end
+
+    // Two terms in one lane, and one local index across all lanes
+    lists[0] = '{0, 4};
+    lists[1] = '{5, 509};
+    lists[2] = '{510, 2};
+    lists[3] = '{3, 7};
+    lists[4] = '{0, 1, 2, 3};
+    lists[5] = '{508, 509, 510, 511};
+    entry = 1620;
+    for (int k = 0; k < 6; k++) begin
+      foreach (lists[k][term])
+        define_entry(entry + term, lists[k][term], range(-50, 50), range(-50, 50));
+      define_leg(752 + k, entry, lists[k].size(), 32'h5000_0000 + (rand32() & 32'h0FFF_FFFF), 400);
+      entry += lists[k].size();
+    end
+  endtask
+
+  // Two terms of one basket, 1 to 6 cycles apart, with the cycles between them left
+  // empty, filled by the same local index in the other lanes, or by other baskets
+  // of the same lane
+  task automatic script_bubbles();
+    int basket;
+    int leg;
+    int filler;
+    int same_lane[$];
+    foreach (bubble_baskets[i]) begin
+      basket = bubble_baskets[i];
+      leg = 740 + i;
+      same_lane.delete();
+      foreach (bubble_baskets[j])
+        if (j != i && bubble_baskets[j] % 4 == basket % 4)
+          same_lane.push_back(bubble_baskets[j]);
+      for (int distance = 1; distance <= 6; distance++)
+        for (int kind = 0; kind < 3; kind++) begin
+          script_leg(leg, 0, 1'b1, range(-400, 400));
+          for (int n = 0; kind > 0 && n < distance - 1; n++) begin
+            if (kind == 1)
+              filler = basket ^ (n % 3 + 1);
+            else
+              filler = same_lane[n % same_lane.size()];
+            script_leg(bubble_leg(filler), 0, 1'b1, range(-400, 400));
+          end
+          script_leg(leg, kind == 0 ? distance - 1 : 0, 1'b1, range(-400, 400));
+        end
+    end
+    wait_script_done();
+  endtask
+
+  // A read of a basket that traffic is changing must return the value after one
+  // of the updates accepted while the read was open
+  task automatic reg_check_moving(input logic [15:0] address, input int basket);
+    logic [63:0] value;
+    bit          found;
+    watch_sums.delete();
+    watch_positions.delete();
+    watch_sums.push_back({m_fair[basket], m_spread[basket]});
+    watch_positions.push_back(m_position[basket]);
+    watch_basket = basket;
+    reg_read(address, value);
+    watch_basket = -1;
+    found = 1'b0;
+    if (in_table(address, BASE_SUMS, 512)) begin
+      foreach (watch_sums[i])
+        if (value === watch_sums[i])
+          found = 1'b1;
+    end else begin
+      foreach (watch_positions[i])
+        if (value === {62'b0, watch_positions[i]})
+          found = 1'b1;
+    end
+    if (!found)
+      fail($sformatf("read of %h under traffic returned %h, no value the basket held (now %h)", address, value,
+                     model_read(address)));
+  endtask
+
+  // Register operations on baskets that traffic hits every cycle, and writes to
+  // quiet baskets of the same lanes
+  task automatic lane_operations(input int busy[$], input int quiet[$]);
+    int legs[$];
+    int basket;
+    int other;
+    foreach (busy[i])
+      legs.push_back(bubble_leg(busy[i]));
+    set_traffic(legs);
+    offer_gap_pct = 0;
+    repeat_leg_pct = 0;
+    ready_mode = READY_HIGH;
+    traffic_on = 1'b1;
+    for (int n = 0; n < 32; n++) begin
+      basket = busy[n % busy.size()];
+      case (n % 4)
+        0: reg_check(BASE_BANDS + 16'(basket));
+        1: reg_write(BASE_BANDS + 16'(basket), {8'(rand32()), m_exit_band[basket], m_entry_band[basket]});
+        2: reg_check_moving(BASE_SUMS + 16'(basket), basket);
+        default: reg_check_moving(BASE_POSITION + 16'(basket), basket);
+      endcase
+      other = -1;
+      foreach (quiet[i])
+        if (quiet[i] % 4 == basket % 4 && (other < 0 || below(2) == 0))
+          other = quiet[i];
+      case (n % 3)
+        0: begin
+          reg_write(BASE_SUMS + 16'(other), {rand32(), m_spread[other] + 32'(range(-2000, 2000))});
+          reg_check(BASE_SUMS + 16'(other));
+        end
+        1: begin
+          reg_write(BASE_POSITION + 16'(other), rand64());
+          reg_check(BASE_POSITION + 16'(other));
+        end
+        default: begin
+          reg_write(BASE_BANDS + 16'(other), {8'(rand32()), 28'(range(0, 1000)), 28'(range(200, 3000))});
+          reg_check(BASE_BANDS + 16'(other));
+        end
+      endcase
+    end
+    wait_idle();
+    foreach (bubble_baskets[i]) begin
+      reg_check(BASE_SUMS + 16'(bubble_baskets[i]));
+      reg_check(BASE_POSITION + 16'(bubble_baskets[i]));
+    end
+  endtask
+
   // TEST FORWARDING DISTANCES
   task automatic test_forwarding();
     int lists[10][$];
     int legs[$];
     int entry;
     int leg;
-    watchdog_ns = 120000.0;
+    watchdog_ns = 200000.0;
     start_engine();
 
     // Baskets 440..447 one a lane twice; 448, 452, 456 all in lane 0
@@ -1551,6 +1745,7 @@ module sbt_engine_tb;
       legs.push_back(700 + k);
       entry += lists[k].size();
     end
+    define_bubble_tables();
     load_config();
     enable_engine();
 
@@ -1582,6 +1777,16 @@ module sbt_engine_tb;
     end
     wait_script_done();
 
+    // Empty and foreign slots between terms of one basket
+    script_bubbles();
+    for (int leg_number = 740; leg_number < 758; leg_number++)
+      legs.push_back(leg_number);
+    wait_idle();
+
+    // Register operations between terms, then traffic on the other baskets
+    lane_operations('{0, 1, 2, 3, 508, 509, 510, 511}, '{4, 5, 6, 7});
+    lane_operations('{4, 5, 6, 7}, '{0, 1, 2, 3, 508, 509, 510, 511});
+
     set_traffic(legs);
     repeat_leg_pct = 40;
     offer_gap_pct = 30;
@@ -1611,6 +1816,45 @@ module sbt_engine_tb;
     define_baskets(200 + 16 * set, 8, 40000, 200000);
   endtask
 
+  // Four legs that differ only in leg[9:8] share a price row and half, one in each
+  // bank. Each carries one term in its own lane.
+  int quad_legs[2][$];
+
+  task automatic define_price_quad(int set, int leg);
+    int member;
+    int entry;
+    for (int k = 0; k < 4; k++) begin
+      member = leg ^ (k << 8);
+      entry = 1300 + 4 * set + k;
+      define_entry(entry, 232 + 4 * set + k, range(-100, 100), range(-100, 100));
+      define_leg(member, entry, 1, 32'h2000_0000 + (rand32() & 32'h3FFF_FFFF), range(500, 2000));
+      quad_legs[set].push_back(member);
+      set_legs[set].push_back(member);
+    end
+  endtask
+
+  // Write every leg of a quad in a random order, then read all four
+  task automatic check_price_quad(int set);
+    int order[$];
+    int swap;
+    int j;
+    logic [31:0] price;
+    order = quad_legs[set];
+    for (int i = 3; i > 0; i--) begin
+      j = below(i + 1);
+      swap = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
+    foreach (order[i]) begin
+      price = 32'h2000_0000 + (rand32() & 32'h3FFF_FFFF);
+      home_price[order[i]] = price;
+      reg_write(BASE_PRICE + 16'(order[i]), {rand32(), price});
+    end
+    foreach (quad_legs[set][i])
+      reg_check(BASE_PRICE + 16'(quad_legs[set][i]));
+  endtask
+
   // Rewrite entries of the set that carries no traffic, and read them back
   task automatic rewrite_set(int set);
     int leg;
@@ -1619,6 +1863,8 @@ module sbt_engine_tb;
     int basket;
     logic [31:0] price;
     logic [63:0] value;
+
+    check_price_quad(set);
 
     for (int n = 0; n < 2; n++) begin
       leg = set_legs[set][below(8)];
@@ -1690,6 +1936,9 @@ module sbt_engine_tb;
     define_basket(0, 1000, 100, 0, 0);
     define_table_set(0);
     define_table_set(1);
+    define_price_quad(0, 37);
+    define_price_quad(1, 90);
+    define_baskets(232, 8, 40000, 200000);
     load_config();
     enable_engine();
 
@@ -1764,6 +2013,7 @@ module sbt_engine_tb;
   endtask
 
   task automatic reload_after_reset(input bit full);
+    prior_q.delete();
     foreach (cfg_legs[i]) begin
       home_price[cfg_legs[i]] = 32'h1000_0000 + (rand32() & 32'h3FFF_FFFF);
       m_price[cfg_legs[i]] = home_price[cfg_legs[i]];
@@ -1800,18 +2050,192 @@ module sbt_engine_tb;
     enable_engine();
   endtask
 
+  // Legs whose every term enters or leaves a position, two in each lane. They stay
+  // out of the reload lists and are idle whenever a reset comes, so their tables
+  // must survive every reset exactly.
+  int fill_legs[4][$];
+  int fill_entries[$];
+  int fill_baskets[$];
+
+  task automatic setup_fill_tables();
+    int leg;
+    int entry;
+    int basket;
+    for (int lane = 0; lane < 4; lane++)
+      for (int j = 0; j < 2; j++) begin
+        leg = 1016 + 2 * lane + j;
+        entry = 1680 + 2 * lane + j;
+        basket = 476 + lane + 4 * j;
+        m_index[entry] = {23'(rand32()), 16'd0, 16'd1, 9'(basket)};
+        m_pointer[leg] = {5'd1, 11'(entry)};
+        m_price[leg] = 32'h3000_0000 + (rand32() & 32'h0FFF_FFFF);
+        home_price[leg] = m_price[leg];
+        toggle_step[leg] = range(1, 4000);
+        m_spread[basket] = rand32();
+        m_fair[basket] = m_spread[basket];
+        m_entry_band[basket] = '0;
+        m_exit_band[basket] = '0;
+        m_position[basket] = 2'd0;
+        fill_legs[lane].push_back(leg);
+        fill_entries.push_back(entry);
+        fill_baskets.push_back(basket);
+        push_leg(leg);
+        push_entry(entry);
+        push_basket(basket);
+      end
+    push_pointer_word(1016 / 4);
+    push_pointer_word(1020 / 4);
+  endtask
+
+  // Each lane in turn gets triggering terms while trig_ready is held low, until the
+  // engine stalls, so its merge buffer holds as many records as its credits allow.
+  // A credit too many after a reset loses a record here.
+  task automatic fill_lane_fifos();
+    int saved_legs[$];
+    int saved_mode;
+    int saved_gap;
+    int saved_repeat;
+    int stalled;
+    longint start_edge;
+    saved_legs = traffic_legs;
+    saved_mode = price_mode;
+    saved_gap = offer_gap_pct;
+    saved_repeat = repeat_leg_pct;
+    wait_idle();
+    price_mode = PRICE_TOGGLE;
+    offer_gap_pct = 0;
+    repeat_leg_pct = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      set_traffic(fill_legs[lane]);
+      ready_force_low = 1'b1;
+      traffic_on = 1'b1;
+      stalled = 0;
+      start_edge = clk_edge;
+      while (stalled < 40 && clk_edge - start_edge < 1000) begin
+        @(posedge clk);
+        stalled = (leg_valid && !leg_ready) ? stalled + 1 : 0;
+      end
+      traffic_on = 1'b0;
+      ready_force_low = 1'b0;
+      wait_idle();
+    end
+    price_mode = saved_mode;
+    offer_gap_pct = saved_gap;
+    repeat_leg_pct = saved_repeat;
+    set_traffic(saved_legs);
+    traffic_on = 1'b1;
+  endtask
+
+  // A value that an update in flight at the reset would have replaced is accepted,
+  // and the model then follows the design
+  task automatic check_kept(input logic [15:0] address, input int kind, input int key);
+    logic [63:0] value;
+    reg_read(address, value);
+    if (value === model_read(address))
+      return;
+    if (!$isunknown(value) && is_prior(kind, key, value)) begin
+      model_write(address, value);
+      return;
+    end
+    fail($sformatf("read of %h after a core reset returned %h, expected %h", address, value, model_read(address)));
+  endtask
+
+  // No reset changes a table
+  task automatic check_tables_kept();
+    int legs[$];
+    int words[$];
+    int entries[$];
+    int baskets[$];
+    legs = cfg_legs;
+    entries = cfg_entries;
+    baskets = cfg_baskets;
+    for (int lane = 0; lane < 4; lane++)
+      foreach (fill_legs[lane][i])
+        legs.push_back(fill_legs[lane][i]);
+    foreach (fill_entries[i])
+      entries.push_back(fill_entries[i]);
+    foreach (fill_baskets[i])
+      baskets.push_back(fill_baskets[i]);
+    foreach (legs[i])
+      add_unique(words, legs[i] / 4);
+
+    foreach (legs[i])
+      check_kept(BASE_PRICE + 16'(legs[i]), PRIOR_PRICE, legs[i]);
+    foreach (words[i])
+      reg_check(BASE_POINTER + 16'(words[i]));
+    foreach (entries[i])
+      reg_check(BASE_INDEX + 16'(entries[i]));
+    foreach (baskets[i]) begin
+      check_kept(BASE_SUMS + 16'(baskets[i]), PRIOR_SUMS, baskets[i]);
+      reg_check(BASE_BANDS + 16'(baskets[i]));
+      check_kept(BASE_POSITION + 16'(baskets[i]), PRIOR_POSITION, baskets[i]);
+    end
+  endtask
+
+  // A core reset in each cycle of an update's flight. The tables it touched are read
+  // back, and the engine is enabled again without a reload, because the model has
+  // taken over whatever the design kept.
+  task automatic reset_sweep();
+    int sweep_legs[2];
+    int baskets[$];
+    sweep_legs = '{1012, 1013};
+    for (int term = 0; term < 4; term++) begin
+      define_entry(1694 + term, 488 + term, range(-150, 150), range(-150, 150));
+      define_entry(1698 + term, 488 + (term + 1) % 4, range(-150, 150), range(-150, 150));
+      define_basket(488 + term, range(30000, 150000), range(2000, 20000), 0, range(-20000, 20000));
+      push_entry(1694 + term);
+      push_entry(1698 + term);
+      push_basket(488 + term);
+      baskets.push_back(488 + term);
+    end
+    define_leg(1012, 1694, 4, 32'h3000_0000 + (rand32() & 32'h0FFF_FFFF), 0);
+    define_leg(1013, 1698, 4, 32'h3000_0000 + (rand32() & 32'h0FFF_FFFF), 0);
+    push_leg(1012);
+    push_leg(1013);
+    push_pointer_word(1012 / 4);
+
+    for (int delay = 0; delay < 16; delay++) begin
+      longint target;
+      wait_idle();
+      target = accepted_total + 1;
+      script_leg(sweep_legs[delay % 2], 0, 1'b1, range(-200000, 200000));
+      script_leg(sweep_legs[(delay + 1) % 2], 0, 1'b1, range(-200000, 200000));
+      wait_accepted(target);
+      clk_cycles(delay);
+      core_reset_pulse(CORE_RESET_CYCLES);
+      wait_script_done();
+      foreach (sweep_legs[i])
+        check_kept(BASE_PRICE + 16'(sweep_legs[i]), PRIOR_PRICE, sweep_legs[i]);
+      foreach (baskets[i]) begin
+        check_kept(BASE_SUMS + 16'(baskets[i]), PRIOR_SUMS, baskets[i]);
+        check_kept(BASE_POSITION + 16'(baskets[i]), PRIOR_POSITION, baskets[i]);
+      end
+      enable_engine();
+    end
+    prior_q.delete();
+  endtask
+
   task automatic test_core_reset();
     int legs[$];
     int scratch;
-    watchdog_ns = 200000.0;
+    watchdog_ns = 600000.0;
     start_engine();
 
     build_lane_legs(500, 12, 1600, 460, 4, 1, 4, 150, 1500, legs);
     define_baskets(460, 16, 30000, 150000);
     for (int leg = 1000; leg < 1005; leg++)
       define_leg(leg, 0, 0, rand32(), 0);
+
+    // Loaded but never used by traffic
+    for (int k = 0; k < 4; k++) begin
+      define_basket(484 + k, range(30000, 150000), range(2000, 20000), below(4), range(-20000, 20000));
+      define_entry(1690 + k, 484 + k, range(-150, 150), range(-150, 150));
+    end
     load_config();
+    setup_fill_tables();
     enable_engine();
+    fill_lane_fifos();
+    reset_sweep();
 
     set_traffic(legs);
     ready_mode = READY_RANDOM;
@@ -1865,7 +2289,9 @@ module sbt_engine_tb;
           csr_hold_after_ack = 0;
         end
       endcase
+      check_tables_kept();
       after_core_reset(1'b0);
+      fill_lane_fifos();
     end
 
     wait_idle();
