@@ -4,3 +4,4 @@ place-2,sbt_engine,detailed placement,-110.0,-1260.1,-10.6 ideal clocks,not run,
 place-3,sbt_engine,detailed placement,-106.2,-1100.5,-5.8 ideal clocks,0,not run,47463,8725,59172,runs/trial-placement.rst
 place-4,sbt_engine,detailed placement,31.9,0.0,-6.9 ideal clocks,0,not run,47463,8729,57739,runs/trial-placement.rst
 place-5,sbt_engine,detailed placement,31.9,0.0,-6.9 ideal clocks,0,not run,47463,8729,57739,runs/trial-placement.rst
+ci-1,sbt_engine,detailed placement (clean checkout through make ci),31.9,0.0,-6.9 ideal clocks,0,not run,47463,8729,57739,runs/trial-placement.rst

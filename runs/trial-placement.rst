@@ -121,3 +121,10 @@ Not checked
 
 - Hold, clock skew and routing were not looked at; they follow after the clock tree.
 - The macro roles in ``flow/floorplan.py`` expect ``LANES`` = 4, one sums and one state macro per lane.
+
+Repeat from a clean checkout
+----------------------------
+
+``make ci`` was run from a fresh clone with an empty build folder and an empty HOME (run ci-1, 8 threads, about 25 minutes with a sign-off mutant run beside it).
+It rebuilt the same placement: 57,739 cells, WNS +31.9 ps, TNS 0, 21.8% SLVT, and ``check_floorplan: PASS``; the early sign-off run passed placement, constrained (19 of 19), exceptions and sdc (21 of 21).
+The run ended with ``ci: 6 passed, 0 failed``.
