@@ -581,7 +581,7 @@ South    38     clocks, resets, ``test_mode``, ``scan_*``             306 um / 3
 West and east pins stay below 80% of the base height (0.8 x 141 = 113 um).
 The reduced edge is 91% of the base one, so its northern tenth starts at 0.91 x 0.9 = 81.9% of the base height, 2.7 um above the highest pin.
 West, east and south pins keep their places in both revisions, and the north pins move down in the same order and x positions.
-Pins avoid the reserved M7 bands.
+Pins are on M4 and M5, so no pin shape lies on M7 in a band.
 
 Reserved M7
 -----------
@@ -597,7 +597,7 @@ The top's order-book bus crosses the block north to south on M7, which is vertic
 
 Each band is covered by an M7 routing obstruction over the full height and lies between the M9 straps.
 The supply stacks from M5 to M8 stay outside the bands, and the global router's M7 capacity is reduced to two thirds to match.
-A partial band at the east or west end is widened so that the total stays at a third.
+A band that would run past the east or west edge of the die is trimmed to it. The outlines so far have no such band, and the bands take a third of the die width.
 The abstract leaves the bands open on M7 for the top.
 
 Port budgets inside the block
