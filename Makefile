@@ -1,5 +1,5 @@
 DESIGN    := sbt_engine
-BUILD     := build/$(DESIGN)
+BUILD     ?= build/$(DESIGN)
 NUM_CORES ?= 8
 OPENROAD  ?= openroad
 SIGNOFF   ?= signoff
@@ -26,7 +26,7 @@ SDC_FILE  ?= constraints/func.sdc
 SRAM_DIR  ?= macros/sram_128x64_1r1w
 SRAM_VIEWS = $(SRAM_DIR)/sram_128x64_1r1w.lef $(SRAM_DIR)/sram_128x64_1r1w.lib
 
-.PHONY: all synth floorplan place early check clean ci test xcheck function cases FORCE
+.PHONY: all synth floorplan place cts grt route final early check check_layout check_clock_slew layout_faults scan_shift signoff clean ci test xcheck function cases FORCE
 all: place
 
 # CONTENT HASHES
@@ -48,13 +48,34 @@ $(BUILD)/hash/synth.sha: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synth inputs changed"; fi
 
 $(BUILD)/hash/floorplan.sha: $(BUILD)/1_synth.odb FORCE
-	@{ sha256sum $(BUILD)/1_2_yosys.v $(BUILD)/1_synth.sdc $(FLOORPLAN_INPUTS); \
+	@{ sha256sum $(BUILD)/1_2_yosys.v $(BUILD)/1_synth.sdc | sed "s|  .*/|  |"; sha256sum $(FLOORPLAN_INPUTS); \
 	   $(call config_section,FLOORPLAN|ROUTING|REPAIR); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "floorplan inputs changed"; fi
 
 $(BUILD)/hash/place.sha: $(BUILD)/hash/floorplan.sha FORCE
 	@{ cat $<; sha256sum $(PLACE_INPUTS); $(call config_section,PLACEMENT); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "placement inputs changed"; fi
+
+CTS_INPUTS   = flow/set_rc.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/report_stage.tcl
+GRT_INPUTS   = flow/fastroute.tcl
+ROUTE_INPUTS =
+FINAL_INPUTS = flow/final_rc.tcl
+
+$(BUILD)/hash/cts.sha: $(BUILD)/hash/place.sha FORCE
+	@{ cat $<; sha256sum $(CTS_INPUTS); $(call config_section,TIMING REPAIR|CLOCK TREE); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "clock tree inputs changed"; fi
+
+$(BUILD)/hash/grt.sha: $(BUILD)/hash/cts.sha FORCE
+	@{ cat $<; sha256sum $(GRT_INPUTS); $(call config_section,GLOBAL ROUTE); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "global route inputs changed"; fi
+
+$(BUILD)/hash/route.sha: $(BUILD)/hash/grt.sha FORCE
+	@{ cat $<; $(call config_section,DETAILED ROUTE); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "detailed route inputs changed"; fi
+
+$(BUILD)/hash/final.sha: $(BUILD)/hash/route.sha FORCE
+	@{ cat $<; sha256sum $(FINAL_INPUTS); $(call config_section,FINISH); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "finishing inputs changed"; fi
 
 # STAGES
 synth: $(BUILD)/1_synth.odb
@@ -81,12 +102,66 @@ $(BUILD)/3_place.odb: $(BUILD)/hash/place.sha | $(BUILD)/2_floorplan.odb
 	grep "^worst slack\|^tns" $(BUILD)/reports/3_place_timing.rpt
 	cat $(BUILD)/reports/place_units.txt
 
+# Each later stage keeps its database and is redone only when its own
+# inputs or an earlier stage's change.
+cts: $(BUILD)/4_cts.odb
+$(BUILD)/4_cts.odb: $(BUILD)/hash/cts.sha | $(BUILD)/3_place.odb
+	$(FLOW) clean_cts
+	$(FLOW) do-cts
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=4_2_cts_report \
+		STAGE_DB=4_cts.odb STAGE_SDC=4_cts.sdc > $(BUILD)/reports/4_cts_timing.rpt
+	grep "^stage" $(BUILD)/reports/4_cts_timing.rpt
+
+grt: $(BUILD)/5_1_grt.odb
+$(BUILD)/5_1_grt.odb: $(BUILD)/hash/grt.sha | $(BUILD)/4_cts.odb
+	$(FLOW) clean_route
+	$(FLOW) do-5_1_grt
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=5_1_grt_report \
+		STAGE_DB=5_1_grt.odb STAGE_SDC=5_1_grt.sdc STAGE_PARASITICS=global_routing \
+		> $(BUILD)/reports/5_1_grt_timing.rpt
+	grep "^stage" $(BUILD)/reports/5_1_grt_timing.rpt
+
+route: $(BUILD)/5_route.odb
+$(BUILD)/5_route.odb: $(BUILD)/hash/route.sha | $(BUILD)/5_1_grt.odb
+	rm -f $(BUILD)/5_2_route.odb $(BUILD)/5_3_fillcell.odb $(BUILD)/5_route.odb
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: $(BUILD)/6_final.gds
+$(BUILD)/6_final.gds: $(BUILD)/hash/final.sha | $(BUILD)/5_route.odb
+	$(FLOW) clean_finish
+	$(FLOW) do-finish
+	$(FLOW) do-gds
+	$(OPENROAD) -python -no_splash -exit flow/layout_image.py $(BUILD)/6_final.odb $(BUILD)/reports/layout_final.png
+
 # CHECKS
 early: $(BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_CORES) --early $< --out build/signoff-early
 
 check: $(BUILD)/3_place.odb
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan
+
+# ROUTED CHECKS
+# Utilization, SLVT share, M7 reservation and pins on the routed database,
+# clock slew where a mode SDC limits it, and a shift through every chain.
+check_layout: $(BUILD)/6_final.gds
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_layout.py RUN_LOG_NAME_STEM=check_layout \
+		CHECK_ODB=$(CURDIR)/$(BUILD)/6_final.odb UTIL_TARGET=49 UTIL_TOLERANCE=1
+
+check_clock_slew: $(BUILD)/6_final.gds
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_slew.tcl RUN_LOG_NAME_STEM=check_clock_slew \
+		CHECK_ODB=$(CURDIR)/$(BUILD)/6_final.odb
+
+layout_faults: $(BUILD)/3_place.odb
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/tests/cases/make_layout_faults.py RUN_LOG_NAME_STEM=layout_faults \
+		CHECK_ODB=$(CURDIR)/$<
+
+scan_shift: $(BUILD)/6_final.gds
+	scripts/scan_shift.sh $(BUILD)/6_final.v build/scan_shift
+
+# SIGN-OFF LEVEL
+# Outside CI: about two hours on 8 threads.
+signoff:
+	NUM_CORES=$(NUM_CORES) scripts/signoff.sh
 
 # FUNCTION
 test:

@@ -86,4 +86,35 @@ export MAX_ROUTING_LAYER = M7
 export M7_ADJUSTMENT     = 0.25
 
 # TIMING REPAIR
-export HOLD_SLACK_MARGIN = 20
+# Margins in ps. The hold margin covers the gap between the flow's timing
+# of both corners in one session and sign-off's, one corner at a time.
+export HOLD_SLACK_MARGIN  = 20
+export SETUP_SLACK_MARGIN = 0
+
+# CLOCK TREE
+# The platform estimates clock wires at M2's resistance; see set_rc.tcl.
+export CLOCK_WIRE_LAYER      = M5
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+export CTS_BUF_LIST          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CLOCK_DELAY_CELL      = BUFx2_ASAP7_75t_L
+export CLOCK_MACRO_LEVELS    = 1
+export CLOCK_LEAF_SPREAD     = 10
+export PRE_CTS_TCL           = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL          = $(FLOW_DIR)/post_cts.tcl
+# Repair waits for post_cts.tcl, which reads the constraints again with the
+# tree built. The flow drops SDC_FILE by then, so it goes under its own name.
+export SKIP_CTS_REPAIR_TIMING = 1
+export SBT_SDC_FILE           = $(SDC_FILE)
+
+# GLOBAL ROUTE
+# (layer adjustments in fastroute.tcl, with the floorplan)
+
+# DETAILED ROUTE
+# ASAP7's technology LEF has no antenna rules, so antenna repair has nothing
+# to act on; check_antennas still runs after routing.
+
+# FINISH
+# Neither macro has a GDS: ours is an abstract, and the kit ships fakeram as
+# LEF only. Sign-off reads their obstructions instead.
+export GDS_ALLOW_EMPTY      = fakeram_256x64|sram_128x64_1r1w
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl

@@ -6,13 +6,8 @@ set block [ord::get_db_block]
 # The flops of a chain form a vertical slice of the core. The chain climbs the
 # western half of its slice and comes down the eastern half, so that it starts
 # and ends near its pins on the south edge. Each half is walked in rows of
-# about four flops, alternating direction.
-proc slice_order {flops} {
-  set points {}
-  foreach inst $flops {
-    lassign [$inst getLocation] x y
-    lappend points [list $x $y $inst]
-  }
+# about four points, alternating direction. Points are {x y item}.
+proc snake_order {points} {
   set points [lsort -integer -index 0 $points]
   set middle [expr {[llength $points] / 2}]
   set order {}
@@ -28,6 +23,68 @@ proc slice_order {flops} {
         lappend order [lindex $point 2]
       }
     }
+  }
+  return $order
+}
+
+proc flop_points {flops} {
+  set points {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend points [list $x $y $inst]
+  }
+  return $points
+}
+
+# CLOCK BRANCHES
+# A shift from one clock gate's registers to another's crosses two branches
+# of the tree, whose skew then needs a hold buffer on the scan input. Each
+# slice is therefore walked one branch at a time: the branches in the order
+# of their centroids, the flops of each branch in their own walk.
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc slice_order {flops} {
+  set branches [dict create]
+  foreach inst $flops {
+    dict lappend branches [clock_branch $inst] $inst
+  }
+  set centroids {}
+  dict for {branch members} $branches {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    lappend centroids [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $branch]
+  }
+  set order {}
+  foreach branch [snake_order $centroids] {
+    lappend order {*}[snake_order [flop_points [dict get $branches $branch]]]
   }
   return $order
 }

@@ -2,7 +2,7 @@ include = "signoff/sbt_engine.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/sbt_engine/1_synth.v"
+synth = "build/sbt_engine/1_2_yosys.v"
 odb = "build/sbt_engine/6_final.odb"
 gds = "build/sbt_engine/6_final.gds"
 
