@@ -36,7 +36,7 @@ proc sbt_gate_of {iterm} {
 }
 
 # The buffer whose subtree holds every ungated register and no clock gate,
-# highest in the tree.
+# highest in the tree, if there is one.
 proc sbt_free_top {root_name} {
   set block [ord::get_db_block]
   set order {}
@@ -92,7 +92,9 @@ proc sbt_free_top {root_name} {
       }
     }
   }
-  utl::error FLW 954 "no buffer of $root_name holds every ungated register without a clock gate"
+  # In a tree that mixes gates and registers down to its leaves there is no
+  # such buffer, and the ungated registers are left to the leaf balance.
+  return ""
 }
 
 proc sbt_branch_latencies {clock corner} {
@@ -111,19 +113,23 @@ proc sbt_branch_latencies {clock corner} {
 
 set step_delay 0
 set inserted 0
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   set groups [sbt_branch_latencies clk slow]
   if {![dict exists $groups ""]} {
     utl::error FLW 951 "clk has no ungated register"
   }
-  set target 0
-  dict for {gate values} $groups {
-    set target [expr {max($target, [tcl::mathop::+ {*}$values] / [llength $values])}]
+  # The target is set once, so that a branch that overshoots does not pull
+  # the others along.
+  if {$round == 0} {
+    set target 0
+    dict for {gate values} $groups {
+      set target [expr {max($target, [tcl::mathop::+ {*}$values] / [llength $values])}]
+    }
   }
   if {$step_delay == 0} {
-    # About one BUFx2 at SS with a short load; later rounds make up the rest.
-    set step_delay 30e-12
+    # About one BUFx2 at SS driving the next; later rounds make up the rest.
+    set step_delay 15e-12
   }
   set changed 0
   dict for {gate values} $groups {
@@ -134,6 +140,9 @@ for {set round 0} {$round < 3} {incr round} {
     }
     if {$gate eq ""} {
       set inst [sbt_free_top clk]
+      if {$inst eq ""} {
+        continue
+      }
       set clock_pin [$inst findITerm A]
     } else {
       set inst [$block findInst $gate]
@@ -181,7 +190,7 @@ proc sbt_leaf_latencies {clock corner} {
 }
 
 set spread [expr {$::env(CLOCK_LEAF_SPREAD) * 1e-12}]
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   set leaves [sbt_leaf_latencies clk slow]
   # The target is set once, from the 98th percentile of the leaves, so that
@@ -198,41 +207,49 @@ for {set round 0} {$round < 3} {incr round} {
     if {$count < 1} {
       continue
     }
+    set net_object [$block findNet $net]
     set driver ""
-    foreach iterm [[$block findNet $net] getITerms] {
+    set feeds_buffers 0
+    set registers {}
+    foreach iterm [$net_object getITerms] {
+      set master [[$iterm getInst] getMaster]
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      continue
-    }
-    # A net that also feeds buffers is no leaf: a delay there would move
-    # the leaves below it too.
-    set feeds_buffers 0
-    foreach iterm [[$block findNet $net] getITerms] {
-      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      } elseif {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
         set feeds_buffers 1
+      } elseif {[$master isSequential]} {
+        lappend registers $iterm
       }
     }
-    if {$feeds_buffers} {
-      continue
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]] && !$feeds_buffers} {
+      # A leaf: the chain goes in front of its buffer.
+      set moved [list [$driver findITerm A]]
+      set location [$driver getLocation]
+    } else {
+      # A net that also feeds buffers or gates, or that a gate drives: the
+      # chain drives its registers alone.
+      set moved $registers
+      set location [[lindex $registers 0] getInst]
+      set location [$location getLocation]
     }
-    set clock_pin [$driver findITerm A]
-    set feed [$clock_pin getNet]
-    set location [$driver getLocation]
+    set feed $net_object
+    if {[llength $moved] == 1} {
+      set feed [[lindex $moved 0] getNet]
+    }
     for {set index 0} {$index < $count} {incr index} {
       set buffer [odb::dbInst_create $block $delay_master "clkdelay_${inserted}"]
       set delay_net [odb::dbNet_create $block "clknet_delay_${inserted}"]
       $delay_net setSigType CLOCK
       $buffer setLocation {*}$location
       $buffer setPlacementStatus PLACED
-      $clock_pin disconnect
       [$buffer findITerm A] connect $feed
       [$buffer findITerm Y] connect $delay_net
-      $clock_pin connect $delay_net
       set feed $delay_net
       incr inserted
+    }
+    foreach pin $moved {
+      $pin disconnect
+      $pin connect $feed
     }
     incr changed
   }

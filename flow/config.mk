@@ -96,6 +96,12 @@ export SETUP_SLACK_MARGIN = 0
 export CLOCK_WIRE_LAYER      = M5
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 export CTS_BUF_LIST          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# With insertion delay on, the tree builder drives the 78 clock gates from a
+# sparse tree of their own, whose leaf nets span up to 200 um and read 200 ps
+# more under global routing than at placement. Without it, the gates join the
+# register tree, and clock_balance.tcl evens out the gated branches.
+export CTS_ARGS              = -sink_clustering_enable -repair_clock_nets \
+                               -buf_list {$(CTS_BUF_LIST)} -no_insertion_delay
 export CLOCK_DELAY_CELL      = BUFx2_ASAP7_75t_L
 export CLOCK_MACRO_LEVELS    = 1
 export CLOCK_LEAF_SPREAD     = 10
@@ -107,11 +113,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SBT_SDC_FILE           = $(SDC_FILE)
 
 # GLOBAL ROUTE
-# (layer adjustments in fastroute.tcl, with the floorplan)
+# Layer adjustments are in fastroute.tcl, with the floorplan. Repair waits
+# for the routed database: against global-route parasitics it took over half
+# an hour for this block and still read 130 ps off (run2), while eco.tcl
+# repairs against extracted ones.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # DETAILED ROUTE
 # ASAP7's technology LEF has no antenna rules, so antenna repair has nothing
 # to act on; check_antennas still runs after routing.
+
+# ECO
+# Hold margin against extracted parasitics, one corner at a time at sign-off.
+export ECO_HOLD_MARGIN = 10
 
 # FINISH
 # Neither macro has a GDS: ours is an abstract, and the kit ships fakeram as

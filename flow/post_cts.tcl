@@ -11,7 +11,7 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # MACRO CLOCK PINS ON THE REGISTER TREE
 # Each macro gets a clock buffer of its own beside its clock pins, driven
 # from the tree CLOCK_MACRO_LEVELS buffers above the leaf buffer of its
-# nearest register, not counting the delay buffers of clock_balance.tcl. A macro pin on a leaf net itself loads that leaf with
+# nearest register, delay buffers of clock_balance.tcl included. A macro pin on a leaf net itself loads that leaf with
 # about 120 fF and gives 270 ps of slew. Taking the clock one level early
 # clocks each macro about 25 ps (FF) ahead of its registers: its inputs need
 # 55 ps of hold with the derate and have hundreds of ps of setup to spare,
@@ -121,9 +121,7 @@ dict for {inst_name pins} $pins_of {
       break
     }
     set feed [[$upper findITerm A] getNet]
-    if {![string match clkdelay_* [$upper getName]]} {
-      incr level
-    }
+    incr level
   }
   set buffer [odb::dbInst_create $block $macro_buffer "clkbuf_macro_$count"]
   set clock_net [odb::dbNet_create $block "clknet_macro_$count"]

@@ -1,4 +1,4 @@
-include = "signoff/sbt_engine.limits.toml"
+include = ["signoff/sbt_engine.limits.toml", "signoff/sbt_engine.bumps.toml"]
 design = "design.json"
 
 [files]
