@@ -26,7 +26,7 @@ SDC_FILE  ?= constraints/func.sdc
 SRAM_DIR  ?= macros/sram_128x64_1r1w
 SRAM_VIEWS = $(SRAM_DIR)/sram_128x64_1r1w.lef $(SRAM_DIR)/sram_128x64_1r1w.lib
 
-.PHONY: all synth floorplan place cts grt route eco final early check check_layout check_clock_slew layout_faults scan_shift signoff clean ci test xcheck function cases FORCE
+.PHONY: all synth floorplan place cts grt route final early check check_layout check_clock_slew layout_faults scan_shift signoff clean ci test xcheck function cases FORCE
 all: place
 
 # CONTENT HASHES
@@ -59,7 +59,6 @@ $(BUILD)/hash/place.sha: $(BUILD)/hash/floorplan.sha FORCE
 CTS_INPUTS   = flow/set_rc.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/report_stage.tcl
 GRT_INPUTS   = flow/fastroute.tcl
 ROUTE_INPUTS =
-ECO_INPUTS   = flow/eco.tcl
 FINAL_INPUTS = flow/final_rc.tcl
 
 $(BUILD)/hash/cts.sha: $(BUILD)/hash/place.sha FORCE
@@ -74,11 +73,7 @@ $(BUILD)/hash/route.sha: $(BUILD)/hash/grt.sha FORCE
 	@{ cat $<; $(call config_section,DETAILED ROUTE); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "detailed route inputs changed"; fi
 
-$(BUILD)/hash/eco.sha: $(BUILD)/hash/route.sha FORCE
-	@{ cat $<; sha256sum $(ECO_INPUTS); $(call config_section,ECO); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "routed repair inputs changed"; fi
-
-$(BUILD)/hash/final.sha: $(BUILD)/hash/eco.sha FORCE
+$(BUILD)/hash/final.sha: $(BUILD)/hash/route.sha FORCE
 	@{ cat $<; sha256sum $(FINAL_INPUTS); $(call config_section,FINISH); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "finishing inputs changed"; fi
 
@@ -131,16 +126,8 @@ $(BUILD)/5_route.odb: $(BUILD)/hash/route.sha | $(BUILD)/5_1_grt.odb
 	rm -f $(BUILD)/5_2_route.odb $(BUILD)/5_3_fillcell.odb $(BUILD)/5_route.odb
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The routed repair reads the routed and filled database and writes
-# 5_route.odb again, which the finishing stage takes up.
-eco: $(BUILD)/5_eco.log
-$(BUILD)/5_eco.log: $(BUILD)/hash/eco.sha | $(BUILD)/5_route.odb
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > $@.tmp
-	grep "^eco" $@.tmp
-	mv $@.tmp $@
-
 final: $(BUILD)/6_final.gds
-$(BUILD)/6_final.gds: $(BUILD)/hash/final.sha | $(BUILD)/5_eco.log
+$(BUILD)/6_final.gds: $(BUILD)/hash/final.sha | $(BUILD)/5_route.odb
 	$(FLOW) clean_finish
 	$(FLOW) do-finish
 	$(FLOW) do-gds

@@ -759,13 +759,18 @@ Figures from runs
 =================
 
 Each figure is set by the run named and recorded with it.
-Only the first run below has been made, and the others are still to run.
 
 - The first synthesis and placement gave the cell count per unit and the flop count (see Size), and set ``LANES`` to 4.
-- The first routed pass gives routed utilization and the die and core areas, and fixes the outline at RTL freeze.
+- The first routed pass (run4) gave 48.92% utilization at global route, with no cell added after it but fillers, in the outline of the trial placement: die 323.136 x 146.880 um (47,462 um2, 2.20:1), core 318.816 x 142.560 um (45,450 um2). The outline is fixed there. The reduced revision then reads 0.4892 x 137 / 124.3 = 53.9% before its ECO, which leaves about 0.1 point, some 50 um2 of cells, for the ECO's buffers.
 - ``signoff run`` on the routed database gives setup and hold slack per mode and corner, port skew and IR drop.
 - The bench runs ``+test=workload`` and ``+test=latency`` give ``terms_per_ns`` and ``latency_cycles``.
 - The ECO run gives the moved-cell share and the utilization of the reduced revision.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``0dc962a``, the RTL of every run since place-4, and the freeze is declared with the first routed pass.
+A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, given in its commit message.
 
 References
 ==========

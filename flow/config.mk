@@ -113,19 +113,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SBT_SDC_FILE           = $(SDC_FILE)
 
 # GLOBAL ROUTE
-# Layer adjustments are in fastroute.tcl, with the floorplan. Repair waits
-# for the routed database: against global-route parasitics it took over half
-# an hour for this block and still read 130 ps off (run2), while eco.tcl
-# repairs against extracted ones.
+# Layer adjustments are in fastroute.tcl, with the floorplan. Repair is
+# skipped here: the misses at global route come from the clock tree's
+# latency under routed parasitics, which no data-path repair can take up
+# (see the routed pass record), and it took over half an hour in run2.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # DETAILED ROUTE
 # ASAP7's technology LEF has no antenna rules, so antenna repair has nothing
 # to act on; check_antennas still runs after routing.
-
-# ECO
-# Hold margin against extracted parasitics, one corner at a time at sign-off.
-export ECO_HOLD_MARGIN = 10
 
 # FINISH
 # Neither macro has a GDS: ours is an abstract, and the kit ships fakeram as
