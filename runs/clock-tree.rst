@@ -70,7 +70,7 @@ Trials
      - -48.2, -52.0
 
 Trial K delayed a level-4 net that drives one register as if it were a leaf, which moved nine leaves below it to 549 ps; L skips such nets.
-Trial L takes 224 branch and 244 leaf delay buffers (BUFx2) and is what the flow runs from run3 on.
+Trial L takes 224 branch and 244 leaf delay buffers (BUFx2) and is what run3 ran.
 The setup misses of L are in the lane compare loop and at the index macros' inputs, which the earlier macro clock costs; the post-tree repair takes them.
 
 Full runs
@@ -89,4 +89,18 @@ Full runs
      - H, chains by clock branch
      - hold -11.5 ps FF (TNS -32 ps), +30.9 ps SS, setup +0.5 ps; port registers up to 47.8 ps from the mean at SS
 
+   * - run3
+     - L, chains by clock branch
+     - hold -11.5 ps FF (TNS -36 ps), setup -1.3 ps; port registers up to 50.6 ps from the mean at SS; global-route repair started at -213 ps of setup
+   * - run4
+     - one tree for gates and registers (``-no_insertion_delay``), branches and leaves balanced, registers split off mixed nets
+     - 3,555 delay buffers; hold -55.4 ps FF at SRAM inputs (TNS -4.9 ns), setup -1.0 ps; latency 478 to 568 ps at SS; global route then read -434 ps of setup and -262 ps of hold (``runs/routed-pass.rst``)
+
 flow-1 was stopped in global route, where its hold repair read -357 ps on the crossbar's lane registers.
+Two attempts at run4 stopped in the tree's repair.
+The first found no buffer above all the ungated registers once gates and registers share one tree, and stopped with FLW-0954.
+The second let the branch target rise each round (467 to 541 ps) and left registers on nets that also feed buffers 180 ps early, which read -306 ps of hold.
+The target is now fixed in the first round and such registers get a chain of their own.
+
+Every trial and run balanced the tree with placement parasitics.
+Under global-route parasitics the tree of run4 arrives 100 ps later on average and up to 315 ps later, so the balance, which is right to a few ps at placement, does not hold after routing.

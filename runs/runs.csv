@@ -5,3 +5,6 @@ place-3,sbt_engine,detailed placement,-106.2,-1100.5,-5.8 ideal clocks,0,not run
 place-4,sbt_engine,detailed placement,31.9,0.0,-6.9 ideal clocks,0,not run,47463,8729,57739,runs/trial-placement.rst
 place-5,sbt_engine,detailed placement,31.9,0.0,-6.9 ideal clocks,0,not run,47463,8729,57739,runs/trial-placement.rst
 ci-1,sbt_engine,detailed placement (clean checkout through make ci),31.9,0.0,-6.9 ideal clocks,0,not run,47463,8729,57739,runs/trial-placement.rst
+flow-1,sbt_engine,global route (stopped in its hold repair),-85.8 global route,,-357.4 global route,0,not run,47463,,,runs/clock-tree.rst
+run2,sbt_engine,global route (stopped in its hold repair),-128.4 global route,,-249.5 global route,0,not run,47463,,,runs/clock-tree.rst
+run3,sbt_engine,global route (stopped in its setup repair),-213.1 global route,,,0,not run,47463,,,runs/clock-tree.rst
