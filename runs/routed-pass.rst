@@ -63,3 +63,32 @@ Utilization and cells
    PASS  SLVT share    12836 of 69611 standard cells (18.4%), limit 35%
 
 The database holds 76,156 instances besides the 21 macros, 11,388 of them flops.
+
+Detailed route and GDS
+----------------------
+
+Detailed routing converged in eight iterations (26,897 violations after the first, 4,462, 3,363, then down to 1 and 0), in about 100 minutes on 8 threads with a peak of 31 GB.
+``check_antennas`` found no violation.
+Filler cells, the final report with RCX extraction and the GDS took 7 minutes.
+On the routed database ``scripts/check_layout.py`` passes every item (48.92% routed, SLVT 18.4%, no M7 shape in a band, pins as planned), ``scripts/scan_shift.sh`` passes 16 of 16 chains on ``6_final.v``, and ``scripts/check_clock_slew.tcl`` reports N/A because no mode SDC sets a clock-path limit.
+
+Sign-off
+--------
+
+The whole ``signoff run`` on run4, one corner at a time in both modes:
+
+::
+
+   FAIL  slack        setup/func/SS: -0.48938 ns, g_lane[3].u_lane/csr_data[45] to u_csr_agent/read_data[45]; 539 of 24319 endpoints miss
+   FAIL  slack        hold/func/SS: -0.2628 ns, g_lane[0].u_lane/sum_spread[11] to u_crossbar/lane_term[271]/SI; 727 of 24318 endpoints miss
+   FAIL  slack        hold/func/FF: -0.24382 ns, same path; 1823 of 24318 endpoints miss
+   FAIL  clocks       port_skew/func/SS/clk: 0.12505 ns (at most 0.04545); slew/func/TT: 318.54 ps (at most 60)
+   FAIL  electrical   slew/func/SS: 710 pins over; capacitance/func/FF: 1 pin over
+   FAIL  ir           drop/VSS: 8.5286 %, drop/VDD: 7.1656 % (at most 3) at u_front/g_price[1].u_sram/u_sram
+   FAIL  drc          rule/M6.W.2: 263 of 'Max. vertical width of M6 : 640nm', first at (240.91, 91.97)
+   PASS  routing, lvs, placement, macros, grid, parasitics, corners, equiv, rtl, structure, gatesim, power, bench, coverage, mutants, sdc, constrained, exceptions, goals
+
+Setup in shift reads +4.46 ns at SS, and setup at FF in func +31.6 ps.
+Power is 167.4 mW, of which the macros take 151.9 mW and the clock network 9.0 mW; the plan assumed about 81 mW, so the grid and the drop both need another look.
+The first run also failed ``crossings``, because the configuration named the core's acknowledge and busy flops by their RTL variables (``ack_q``, ``busy_q``) and not by the flops that synthesis keeps (``ack_level``, ``busy_level``); the names were corrected and the second run, recorded in ``runs/signoff.csv``, judges them.
+Every miss stands in ``signoff/pending`` with its figure and cause.

@@ -8,3 +8,4 @@ ci-1,sbt_engine,detailed placement (clean checkout through make ci),31.9,0.0,-6.
 flow-1,sbt_engine,global route (stopped in its hold repair),-85.8 global route,,-357.4 global route,0,not run,47463,,,runs/clock-tree.rst
 run2,sbt_engine,global route (stopped in its hold repair),-128.4 global route,,-249.5 global route,0,not run,47463,,,runs/clock-tree.rst
 run3,sbt_engine,global route (stopped in its setup repair),-213.1 global route,,,0,not run,47463,,,runs/clock-tree.rst
+run4,sbt_engine,GDS and full signoff run,-489.4,-54300,-262.8,0,263 (M6.W.2),47462,10080,76156,runs/routed-pass.rst
