@@ -91,4 +91,4 @@ The whole ``signoff run`` on run4, one corner at a time in both modes:
 Setup in shift reads +4.46 ns at SS, and setup at FF in func +31.6 ps.
 Power is 167.4 mW, of which the macros take 151.9 mW and the clock network 9.0 mW; the plan assumed about 81 mW, so the grid and the drop both need another look.
 The first run also failed ``crossings``, because the configuration named the core's acknowledge and busy flops by their RTL variables (``ack_q``, ``busy_q``) and not by the flops that synthesis keeps (``ack_level``, ``busy_level``); the names were corrected and the second run, recorded in ``runs/signoff.csv``, judges them.
-Every miss stands in ``signoff/pending`` with its figure and cause.
+Every miss stands in ``signoff/pending`` with its figure and cause, and ``signoff run --only slack,clocks,electrical,ir,drc`` with that list in place reports all five open.
