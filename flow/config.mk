@@ -47,7 +47,7 @@ export FLOORPLAN_PLAN ?= $(RESULTS_DIR)/plan
 -include $(FLOORPLAN_PLAN)/floorplan.mk
 
 export FP_UTILIZATION   = 49
-export FP_CELL_GROWTH   = 16
+export FP_CELL_GROWTH   = 9
 export FP_GROWTH_LIMITS = 8 24
 export FP_ASPECT        = 2.2
 export FP_MACRO_KEEPOUT = 12
@@ -104,6 +104,7 @@ export CLOCK_GATE_FANOUT     = 24
 export CLOCK_GATE_SPAN       = 30
 export CLOCK_TAP_CELL        = BUFx12f_ASAP7_75t_L
 export CLOCK_TAP_SINKS       = 96
+export CLOCK_TAP_SPAN        = 60
 export CLOCK_TRUNK_CELL      = BUFx16f_ASAP7_75t_L
 export CLOCK_TRUNK_FANOUT    = 4
 export CLOCK_TRUNK_REACH     = 60

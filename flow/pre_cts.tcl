@@ -89,10 +89,11 @@ utl::info FLW 960 "[llength $gates] clock gates, $copies copies added by their r
 
 # TAPS
 # The clock pins left on clk (ungated registers and the gates) are cut into
-# groups of at most CLOCK_TAP_SINKS on one side of every macro column, with
-# registers and gates apart because a gate adds its own delay. A tap buffer
-# at each group's centre drives it, and the tree builder builds the tree
-# under every tap.
+# groups of at most CLOCK_TAP_SINKS within CLOCK_TAP_SPAN um (width plus
+# height) on one side of every macro column, with registers and gates apart
+# because a gate adds its own delay. A tap buffer at each group's centre
+# drives it, and the tree builder builds the tree under every tap. The span
+# keeps the tree's leaf nets short where registers lie in a thin row.
 set tap_master [[ord::get_db] findMaster $::env(CLOCK_TAP_CELL)]
 set by_kind [dict create]
 foreach iterm [$clock_net getITerms] {
@@ -106,7 +107,7 @@ foreach iterm [$clock_net getITerms] {
 set taps {}
 set ::sbt_tap_nets {}
 dict for {kind items} $by_kind {
-  foreach group [sbt_bisect $items $::env(CLOCK_TAP_SINKS)] {
+  foreach group [sbt_bisect $items $::env(CLOCK_TAP_SINKS) $::env(CLOCK_TAP_SPAN)] {
     set number [llength $taps]
     set buffer [odb::dbInst_create $block $tap_master "clkbuf_tap_$number"]
     set net [sbt_new_net "clknet_tap_$number"]
