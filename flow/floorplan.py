@@ -167,7 +167,10 @@ needed_h = max(column_heights) / (1 - macro_keepout)
 if core_h < needed_h:
     print(f"floorplan.py: core height raised from {core_h:.1f} to {needed_h:.1f} um to fit the macros")
     core_h = needed_h
-core_h = snap(core_h, macro_grid_y, up=True)
+# The core height is a whole number of row pairs, not of the macro grid,
+# whose 2.16 um steps move utilization by 1.4 points.
+row_pair = 2 * um(site.getHeight())
+core_h = snap(core_h, row_pair, up=True)
 die_h = core_h + 2 * margin
 die_w = snap(aspect * die_h, macro_grid_x)
 core_w = round(die_w - 2 * margin, 4)
