@@ -26,7 +26,7 @@ SDC_FILE  ?= constraints/func.sdc
 SRAM_DIR  ?= macros/sram_128x64_1r1w
 SRAM_VIEWS = $(SRAM_DIR)/sram_128x64_1r1w.lef $(SRAM_DIR)/sram_128x64_1r1w.lib
 
-.PHONY: all synth floorplan place cts grt route final early check check_layout check_clock_slew layout_faults scan_shift signoff clean ci test xcheck function cases FORCE
+.PHONY: all synth floorplan place cts grt route eco final early check check_layout check_clock_slew layout_faults scan_shift signoff clean ci test xcheck function cases FORCE
 all: place
 
 # CONTENT HASHES
@@ -73,7 +73,7 @@ $(BUILD)/hash/route.sha: $(BUILD)/hash/grt.sha FORCE
 	@{ cat $<; $(call config_section,DETAILED ROUTE); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "detailed route inputs changed"; fi
 
-$(BUILD)/hash/final.sha: $(BUILD)/hash/route.sha FORCE
+$(BUILD)/hash/final.sha: $(BUILD)/hash/eco.sha FORCE
 	@{ cat $<; sha256sum $(FINAL_INPUTS); $(call config_section,FINISH); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "finishing inputs changed"; fi
 
@@ -126,8 +126,10 @@ $(BUILD)/5_route.odb: $(BUILD)/hash/route.sha | $(BUILD)/5_1_grt.odb
 	rm -f $(BUILD)/5_2_route.odb $(BUILD)/5_3_fillcell.odb $(BUILD)/5_route.odb
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+include flow/eco_repair.mk
+
 final: $(BUILD)/6_final.gds
-$(BUILD)/6_final.gds: $(BUILD)/hash/final.sha | $(BUILD)/5_route.odb
+$(BUILD)/6_final.gds: $(BUILD)/hash/final.sha | $(BUILD)/5_4_eco.odb
 	$(FLOW) clean_finish
 	$(FLOW) do-finish
 	$(FLOW) do-gds
