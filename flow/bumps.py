@@ -6,12 +6,17 @@ from openroad import Design, Tech
 # bumps on a square grid of BUMP_PITCH from the die's lower left corner, the
 # ground grid shifted by half a pitch both ways. A bump feeds the M9 straps
 # of its net under its pad, at points every POINT_STEP along each strap.
+#
+# With a height (um), the die is read as cut to that height from the south,
+# as the reduced revision cuts it: straps lose the ceded height at their
+# north end, so the reduced outline's bumps come from the base's floorplan.
 BUMP_PITCH = 40.0
 PAD_SIZE = 16.0
 POINT_STEP = 4.0
 GRIDS = {"VDD": (BUMP_PITCH / 2, BUMP_PITCH / 2), "VSS": (BUMP_PITCH, BUMP_PITCH)}
 
 odb_path, toml_path = sys.argv[1], sys.argv[2]
+height = float(sys.argv[3]) if len(sys.argv) > 3 else None
 tech = Tech()
 design = Design(tech)
 design.readDb(odb_path)
@@ -19,6 +24,7 @@ block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()
 die_w, die_h = die.dx() / dbu, die.dy() / dbu
+top = height if height is not None else die_h
 
 
 def straps(net_name):
@@ -32,6 +38,9 @@ def straps(net_name):
                 found.append((box.xMin() / dbu, box.xMax() / dbu, box.yMin() / dbu, box.yMax() / dbu))
     if not found:
         sys.exit(f"bumps: net {net_name} has no M9 strap")
+    if top < die_h:
+        ceiling = round(max(box[3] for box in found) - (die_h - top), 3)
+        found = [(x1, x2, y1, min(y2, ceiling)) for x1, x2, y1, y2 in found if y1 < ceiling]
     return found
 
 
@@ -47,7 +56,7 @@ for net_name, (x0, y0) in GRIDS.items():
     x = x0
     while x < die_w:
         y = y0
-        while y < die_h:
+        while y < top:
             fed = 0
             for x1, x2, y1, y2 in net_straps:
                 centre = (x1 + x2) / 2

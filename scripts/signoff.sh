@@ -1,24 +1,26 @@
 #!/usr/bin/env bash
 # The sign-off level: the flow from the committed files to GDS, the whole
-# signoff run, and the project's own checks on the routed database. It runs
-# outside CI and ends with a line 'signoff level: N passed, N failed'.
+# signoff run, and the project's own checks on the routed database, then the
+# same for the reduced revision cut from it. It runs outside CI and ends with
+# a line 'signoff level REVISION: N passed, N failed' for each revision.
 cd "$(dirname "$0")/.."
 cores=${NUM_CORES:-8}
-passed=0
-failed=0
+flags=${SIGNOFF_FLAGS:-}
+declare -A passed failed
 failures=()
+revision=sbt_engine
 
 step() {
   local name=$1
   shift
-  echo "=== $name: $*"
+  echo "=== $revision $name: $*"
   if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name: passed"
+    passed[$revision]=$((${passed[$revision]:-0} + 1))
+    echo "=== $revision $name: passed"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "=== $name: FAILED"
+    failed[$revision]=$((${failed[$revision]:-0} + 1))
+    failures+=("$revision:$name")
+    echo "=== $revision $name: FAILED"
   fi
 }
 
@@ -29,14 +31,41 @@ bumps_current() {
 }
 
 step flow make final NUM_CORES="$cores"
+
+# The reduced revision's ECO needs only the routed base, so it runs beside
+# the base's checks, each on half the cores.
+half=$(( (cores + 1) / 2 ))
+if [ "${failed[sbt_engine]:-0}" -eq 0 ]; then
+  make strip NUM_CORES="$half" STRIP_CORES="$half" > build/strip.log 2>&1 &
+  strip_job=$!
+fi
+
 step bumps bumps_current
-step signoff signoff run signoff/sbt_engine.toml -j "$cores" --out build/signoff
-step layout make check_layout NUM_CORES="$cores"
-step clock_slew make check_clock_slew NUM_CORES="$cores"
-step scan_shift make scan_shift NUM_CORES="$cores"
+# shellcheck disable=SC2086
+step signoff signoff run signoff/sbt_engine.toml -j "$half" --out build/signoff $flags
+step layout make check_layout NUM_CORES="$half"
+step clock_slew make check_clock_slew NUM_CORES="$half"
+step scan_shift make scan_shift NUM_CORES="$half"
 step xcheck scripts/xcheck.sh build/xcheck
+
+# REDUCED REVISION
+# Its own checks run with -k, so that one failure still shows the others.
+revision=sbt_engine_strip
+strip_flow() {
+  [ -n "${strip_job:-}" ] || { echo "no base to cut the reduced revision from"; return 1; }
+  wait "$strip_job"
+  local status=$?
+  tail -n 20 build/strip.log
+  return $status
+}
+step flow strip_flow
+step checks make -k strip_check NUM_CORES="$cores" STRIP_CORES="$cores"
+step signoff make strip_signoff NUM_CORES="$cores" STRIP_CORES="$cores" STRIP_SIGNOFF_OUT=build/signoff-strip \
+  STRIP_SIGNOFF_ARGS="$flags"
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
-echo "signoff level: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+for revision in sbt_engine sbt_engine_strip; do
+  echo "signoff level $revision: ${passed[$revision]:-0} passed, ${failed[$revision]:-0} failed"
+done
+[ ${#failures[@]} -eq 0 ]

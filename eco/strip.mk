@@ -1,0 +1,112 @@
+# REDUCED REVISION
+# sbt_engine_strip is an ECO on a copy of the routed base database. The base
+# folder is a setting, so the same rules serve the closed base and any
+# earlier routed pass (STRIP_BASE=build/run5b).
+STRIP_BASE  ?= build/sbt_engine
+STRIP_BUILD ?= build/sbt_engine_strip
+STRIP_CORES ?= $(NUM_CORES)
+STRIP_BUMPS  = signoff/sbt_engine_strip.bumps.toml
+# Only one detailed route may run at a time on a shared machine: give the
+# lock file here to wait for it (flock).
+ROUTE_LOCK  ?=
+
+STRIP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(STRIP_BUILD) \
+	RESULTS_DIR=$(CURDIR)/$(STRIP_BUILD) \
+	LOG_DIR=$(CURDIR)/$(STRIP_BUILD)/logs \
+	REPORTS_DIR=$(CURDIR)/$(STRIP_BUILD)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(STRIP_BUILD)/objects \
+	FLOORPLAN_PLAN=$(CURDIR)/$(STRIP_BUILD)/plan \
+	NUM_CORES=$(STRIP_CORES) \
+	DONT_USE_CELLS='$(DONT_USE)' \
+	SDC_FILE=$(abspath $(SDC_FILE)) \
+	SRAM_DIR=$(abspath $(SRAM_DIR)) \
+	STRIP_BASE_ODB=$(CURDIR)/$(STRIP_BASE)/6_final.odb
+
+.PHONY: strip strip_bumps strip_check strip_pins strip_moves strip_layout strip_bumps_current strip_faults strip_signoff
+
+strip: $(STRIP_BUILD)/6_final.gds
+
+# OUTLINE
+# The base's plan, constraints and synthesized netlist go with the copy, so
+# that the reduced revision keeps reading the base it was made from.
+$(STRIP_BUILD)/1_outline.odb: $(STRIP_BASE)/6_final.odb eco/strip_outline.py eco/strip_cut.py
+	rm -rf $(STRIP_BUILD)
+	mkdir -p $(STRIP_BUILD)/logs $(STRIP_BUILD)/reports
+	cp -r $(STRIP_BASE)/plan $(STRIP_BUILD)/plan
+	cp $(STRIP_BASE)/6_final.sdc $(STRIP_BUILD)/1_outline.sdc
+	cp $(STRIP_BASE)/1_2_yosys.v $(STRIP_BUILD)/1_2_yosys.v
+	$(STRIP_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/strip_outline.py RUN_LOG_NAME_STEM=1_outline
+
+# PLACEMENT AND GLOBAL ROUTE OF THE NETS IN SCOPE
+$(STRIP_BUILD)/4_place.odb: $(STRIP_BUILD)/1_outline.odb eco/strip_place.tcl eco/strip_procs.tcl
+	$(STRIP_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/strip_place.tcl RUN_LOG_NAME_STEM=4_1_place
+
+# REPAIR
+$(STRIP_BUILD)/5_1_grt.odb: $(STRIP_BUILD)/4_place.odb eco/strip_repair.tcl eco/strip_procs.tcl
+	$(STRIP_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/strip_repair.tcl RUN_LOG_NAME_STEM=4_2_repair
+
+# DETAILED ROUTE AND FILL
+$(STRIP_BUILD)/5_route.odb: $(STRIP_BUILD)/5_1_grt.odb eco/strip_route.tcl
+	rm -f $(STRIP_BUILD)/5_2_route.odb $(STRIP_BUILD)/5_3_fillcell.odb $@
+	$(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(STRIP_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/strip_route.tcl RUN_LOG_NAME_STEM=5_2_route
+	$(STRIP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINISHING AND GDS
+$(STRIP_BUILD)/6_final.gds: $(STRIP_BUILD)/5_route.odb
+	$(STRIP_FLOW) do-finish
+	$(STRIP_FLOW) do-gds
+
+# SUPPLY BUMPS
+# The committed feed points are those of the reduced outline. strip_bumps
+# writes them from the base's floorplan, cut to the reduced height, so they
+# exist before the strip; strip_bumps_current holds them to the layout.
+STRIP_SHARE   = $(shell sed -n 's/^export FP_STRIP *= *//p' flow/config.mk)
+STRIP_OUTLINE = $(shell FP_STRIP=$(STRIP_SHARE) $(OPENROAD) -python -no_splash -exit eco/strip_cut.py \
+	$(STRIP_BASE)/2_floorplan.odb 2>/dev/null | sed -n 's/^\([a-z_]*_um\) /\1=/p')
+strip_outline_um = $(patsubst $(1)=%,%,$(filter $(1)=%,$(STRIP_OUTLINE)))
+
+strip_bumps: $(STRIP_BASE)/2_floorplan.odb
+	$(if $(call strip_outline_um,strip_height_um),,$(error no reduced height from eco/strip_cut.py on $<))
+	$(OPENROAD) -python -no_splash -exit flow/bumps.py $< $(STRIP_BUMPS) $(call strip_outline_um,strip_height_um)
+
+# The ECO writes the cut straps anew, so the layout lists the same points in
+# another order, and both files are compared sorted.
+strip_bumps_current: $(STRIP_BUILD)/6_final.gds
+	$(OPENROAD) -python -no_splash -exit flow/bumps.py $(STRIP_BUILD)/6_final.odb $(STRIP_BUILD)/bumps.toml
+	sort $(STRIP_BUMPS) > $(STRIP_BUILD)/bumps.committed.sorted
+	sort $(STRIP_BUILD)/bumps.toml > $(STRIP_BUILD)/bumps.layout.sorted
+	diff -u $(STRIP_BUILD)/bumps.committed.sorted $(STRIP_BUILD)/bumps.layout.sorted
+
+# OWN CHECKS
+# Run with make -k to see every item when one fails.
+STRIP_UTIL_TARGET ?= 54
+
+strip_check: strip_pins strip_moves strip_layout strip_bumps_current
+
+strip_pins: $(STRIP_BUILD)/6_final.gds
+	$(OPENROAD) -python -no_splash -exit scripts/compare_pins.py $(STRIP_BASE)/6_final.odb $(STRIP_BUILD)/6_final.odb
+
+strip_moves: $(STRIP_BUILD)/6_final.gds
+	$(OPENROAD) -python -no_splash -exit scripts/check_strip_moves.py $(STRIP_BASE)/6_final.odb $(STRIP_BUILD)/6_final.odb
+
+strip_layout: $(STRIP_BUILD)/6_final.gds
+	$(STRIP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_layout.py RUN_LOG_NAME_STEM=check_layout \
+		CHECK_ODB=$(CURDIR)/$(STRIP_BUILD)/6_final.odb UTIL_TARGET=$(STRIP_UTIL_TARGET) UTIL_TOLERANCE=1
+
+strip_faults: $(STRIP_BUILD)/6_final.gds
+	$(STRIP_FLOW) run RUN_SCRIPT=$(CURDIR)/tests/cases/make_strip_faults.py RUN_LOG_NAME_STEM=strip_faults \
+		BASE_ODB=$(CURDIR)/$(STRIP_BASE)/6_final.odb CHECK_ODB=$(CURDIR)/$(STRIP_BUILD)/6_final.odb \
+		UTIL_TARGET=$(STRIP_UTIL_TARGET)
+
+# SIGN-OFF
+# The base's die is measured from its own database and given to the
+# outline goals. STRIP_SIGNOFF_ARGS takes --record for the closing run.
+STRIP_SIGNOFF_OUT  ?= build/signoff-strip
+STRIP_SIGNOFF_ARGS ?=
+
+strip_signoff: $(STRIP_BUILD)/6_final.gds
+	$(SIGNOFF) run signoff/sbt_engine_strip.toml -j $(STRIP_CORES) --out $(STRIP_SIGNOFF_OUT) $(STRIP_SIGNOFF_ARGS) \
+		-D build=$(STRIP_BUILD) -D base=$(STRIP_BASE) \
+		-D base_height=$(call strip_outline_um,base_height_um) -D base_width=$(call strip_outline_um,base_width_um)

@@ -1,0 +1,160 @@
+Reduced revision on run5b (strip-1)
+===================================
+
+The reduced revision ``sbt_engine_strip`` is an ECO on a copy of the routed base database (``eco/strip.mk``, ``make strip``).
+This record is its run on run5b (``build/run5b``) in ``build/strip/run5b`` on 4 threads, up to global route:
+
+::
+
+   make strip STRIP_BASE=build/run5b STRIP_BUILD=build/strip/run5b STRIP_CORES=4 ROUTE_LOCK=/tmp/notes/drt.lock
+
+Run5b is not the closing base.
+Its utilization is 46.84% where the outline was sized for 49%, so the reduced revision can't read 54% here, and its setup and clock misses come with it.
+Detailed route did not finish (see below), so every figure here is from the globally routed database, finished to GDS without detailed routing in ``build/strip/scratch5b/fin``.
+That database shows the outline, the moved share, the pins, the logic and the reduced outline's IR drop, which detailed routing does not change, and it tried every later stage and check.
+
+ECO
+---
+
+- ``eco/strip_outline.py`` brings the die top down by ``FP_STRIP`` (9%) of the base die's height, rounded down so that the core ends on a row boundary and keeps its northern margin (``eco/strip_cut.py``).
+  Rows, taps and fill above the new core go, tracks are cut back, supply shapes above the top rail go and the straps and M9 pins end on it, the M7 band obstructions end at the die top, and the strip's placement blockage goes.
+  Each north pin is made again 13.230 um lower with its layer, width and x, and the nets of moved pins and of wires beyond the new die lose their wires.
+- ``eco/strip_place.tcl`` legalizes the cells above the new core edge into the remaining rows with every other cell LOCKED, and routes the nets of the cells in scope globally.
+- ``eco/strip_repair.tcl`` repairs by sizing and buffering only, on the cells in scope, with the rest held by ``dont_touch``, then legalizes and routes the changed nets globally.
+- ``eco/strip_route.tcl`` connects the new cells to the supplies and routes in detail, and fill, finishing and GDS are the flow's own stages.
+
+The base's die is never written into a script or the sign-off configuration.
+``make strip_signoff`` reads it from the base's floorplan database and passes it to the outline goals (``-D base_height``, ``-D base_width``), and ``make strip_bumps`` writes the reduced outline's bumps from the same database with the die cut to the reduced height (``flow/bumps.py`` with a height).
+
+Earlier attempt on run4
+-----------------------
+
+The scripts were first tried on run4 in ``build/strip/run4`` and never reached GDS.
+The faults and their fixes, which are in the scripts run here:
+
+- ``repair_design`` stopped with RSZ-0074 (``found route to 1 pins, expected 2``), because the resizer built its trees from global routes of nets that still had their old wires.
+  Every net of a cell in scope now loses its wires before the global route.
+- The global router's overflow passes stopped with ``vector::_M_range_check`` on the partly routed database.
+  It now runs with ``-congestion_iterations 0 -allow_congestion`` and leaves the few gcells over capacity to the detailed router.
+- Hold repair stopped with RSZ-3009 when every load of a net that it buffered was held.
+  The cells are let go for the hold repair, which still adds buffers only on nets in scope.
+- Detailed route was stopped twice, after 40 minutes an iteration on 4 threads at 27 GB, with 1,078 violations left after the second.
+  Run4's base missed setup by 489 ps and hold by 263 ps, so its repair could show nothing either.
+
+Faults found on run5b
+---------------------
+
+- The first detailed route on run5b stopped after 18 minutes, halfway through its first iteration, on a pin that the ECO did not touch, in lane 2 at 93 um, 38 um below the strip:
+
+  ::
+
+     [ERROR DRT-1231] Pin g_lane\[2\].u_lane/rec_data\[82\]$_DFF_P_/SE does not have access point
+
+  A routed repair on the same base stopped on the same pin, so it comes with run5b rather than with the strip.
+  The route step is now ``eco/strip_route.tcl``, which removes the wires of that pin's net and starts the router again, up to four times, and keeps the pins in ``5_2_route_access.txt`` so that a later run unroutes them from the start.
+  It has not yet run to the end.
+- The 148 hold buffers of the repair had their supply pins on no net, and sign-off's IR check could not count their current.
+  The finishing stage connects them too, but the route step now runs ``global_connect`` before routing.
+- The ECO writes the cut straps anew, so the reduced layout lists the same feed points in another order than the file written from the base's floorplan.
+  ``strip_bumps_current`` now compares the two files sorted, and it still fails on a planted change of one point.
+
+Fixed for the closing base:
+
+- The committed bumps came from run4's reduced layout, so they could only be made after the strip. ``make strip_bumps`` now makes them from the base's floorplan (``flow/bumps.py`` with a height), and the base's own file is unchanged by that.
+- The outline goals named run5b's die (323.136 um width, 133.661 um height). They are now the reduced die's height as a share of the base's, at most 0.91, and the change in width, within half a nanometre.
+- The planted utilization fault added one macro, about 1.7 points, which a good database at the edge of the band could absorb. It now adds macros until utilization is half a point above the band.
+
+Results
+-------
+
+The reduced die is 323.136 x 133.650 um, 90.99% of the base's height, on a core of 318.816 x 129.330 um.
+The limit of 9% of 146.880 um would allow 133.661 um, and the core ends on the row boundary below it.
+287 standard cells lay above the new core edge and were moved, 148 hold buffers were added, and no cell was removed or resized.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - run5b (base)
+     - strip, global route
+     - Check and folder
+   * - Die
+     - 323.136 x 146.880 um
+     - 323.136 x 133.650 um
+     - ``signoff run`` goals, ``build/strip/scratch5b/signoff-preroute``
+   * - Utilization (cells, taps, macros over core)
+     - 46.84%
+     - 51.63% (target 54% +/- 1)
+     - ``make strip_layout``, ``build/strip/scratch5b/fin``
+   * - Standard cells placed
+     - 55,932
+     - 56,080
+     - ``signoff run`` placement
+   * - Moved share
+     -
+     - 287 of 55,932 (0.51%, limit 15%)
+     - ``make strip_moves`` and the goal ``moved_share``
+   * - West, east, south pins
+     - 66, 106, 38
+     - identical in layer and shape
+     - ``make strip_pins``, ``signoff run`` frozen (pins, with the north pins excepted)
+   * - North pins
+     - 147 at 146.880 um
+     - 147 at 133.650 um, same x, width and order
+     - ``make strip_pins``, frozen pin_order
+   * - SRAMs
+     - 21
+     - in their places, the highest with its halo 24.85 um below the core edge
+     - ``make strip_moves``
+   * - Logic
+     -
+     - frozen logic 0 changes, equiv and rtl pass
+     - ``signoff run``
+   * - Power (workload)
+     - 64.07 mW
+     - 64.05 mW
+     - ``signoff run`` power
+   * - Static IR drop, own bumps
+     - VSS 1.84%, VDD 1.37%
+     - VSS 1.87% (13.1 mV), VDD 1.37% (9.6 mV)
+     - ``signoff run`` ir, 150 VSS and 165 VDD feed points
+   * - Setup at SS, func
+     - -47.5 ps
+     - -35.2 ps (the base's path to ``u_csr_agent/read_data[37]``)
+     - ``signoff run`` slack
+   * - Hold at SS, TT, FF
+     - +7.5, +5.2, +0.6 ps
+     - -21.8, -18.7, -17.9 ps on ``csr_addr[9]``, whose net is not routed
+     - ``signoff run`` slack
+   * - Clock-pin slew at TT
+     - 71.3 ps on 7 pins
+     - 70.4 ps on 7 pins
+     - ``signoff run`` clocks
+
+The flow's own estimate after the repair, on global routes, was -31.0 ps of setup on the base's path and -2.5 ps of hold at ``g_lane[1].u_lane/g_bank[0].u_sums/u_sram/din0[62]``, both outside the ECO's scope.
+
+The outline, placement and repair took 3 minutes, and finishing and GDS 4.5 minutes.
+The whole ``signoff run`` on 4 threads took 31.5 minutes and ended ``SIGNOFF FAIL``:
+
+- routing and lvs: 1,383 nets without wires, 12 shorts on M2 in lane 0 near the new core edge, and n-wells without a tap, since this database has no fill;
+- parasitics: the same 1,383 nets;
+- slack and clocks as in the table;
+- electrical: 63 pins over the 320 ps slew limit at SS (66 in the base);
+- drc: M6.W.3, 8 markers, the base's trunk rule;
+- record: ``runs/signoff.csv`` has no row for the reduced revision.
+
+lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, power, ir, corners, sdc, constrained, exceptions and goals passed.
+
+The own checks were each seen to fail on their planted fault (``make strip_faults``, ``tests/cases/make_strip_faults.py``, on ``build/strip/scratch5b/fin``): a west pin raised one track, two north pins swapped, one cell in six moved by a site, an SRAM moved, an M7 band left at full height, and macros added for utilization.
+With the target at 54% the good database already fails utilization, so that fault was also run with ``STRIP_UTIL_TARGET=52``, where every fault is caught by its own items and the good database passes.
+
+What failed or went unchecked
+-----------------------------
+
+- Detailed route, fill on routed wires and the sign-off of a routed reduced layout have not run on run5b.
+  A second attempt with ``eco/strip_route.tcl`` finished pin access in 5 min 32 s with no pin left without an access point (``#stdCellPinNoAp = 0``) and was stopped as its first iteration began, to free the machine's one detailed-route slot.
+- Routed timing of the reduced revision is unknown. The hold misses on the register port's inputs rest on nets without wires; the north pins now lie 13.23 um nearer their input registers, so their hold margin is the figure to read once routed.
+- Old wires of untouched nets cross some moved cells near the new core edge (16 M2 shorts and 7 end-of-line markers in the routing check). The detailed router leaves routed nets alone in its first three iterations and has to clear these afterwards.
+- Utilization of the reduced revision is 51.63% against 54%, from run5b's base at 46.84%.
+- The ECO sessions read the base's written SDC (``6_final.sdc``), not the mode SDCs.
