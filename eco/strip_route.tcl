@@ -36,25 +36,20 @@ if {[file exists $access_file]} {
   utl::info FLW 975 "[unroute_pins $known] nets unrouted for [llength $known] pins listed in $access_file"
 }
 
-# SCAN ENABLE NETS
-# Every pin that stopped the router so far, on this revision and in the
-# base's routed repair, was a scan flop's SE on a net that still had its
-# wires. The scan enable nets therefore lose their wires before the first
-# attempt and are routed again from their guides.
-set scan_nets 0
+# SIGNAL WIRES
+# Every signal net is routed again from its guides, as in the base's routed
+# repair: with the old wires kept, the base's router stopped on DRT-1231 at
+# scan enable pins of untouched nets and then stalled at 579 markers on the
+# clock trunk and tap nets.
+set unrouted 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SE"} {
-      odb::dbWire_destroy [$net getWire]
-      incr scan_nets
-      break
-    }
-  }
+  odb::dbWire_destroy [$net getWire]
+  incr unrouted
 }
-utl::info FLW 978 "$scan_nets scan enable nets unrouted"
+utl::info FLW 978 "$unrouted nets unrouted"
 
 # DETAILED ROUTE
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \

@@ -175,9 +175,22 @@ if {[env_var_equals ECO_STEP route]} {
   set block [ord::get_db_block]
 
   # DETAILED ROUTE
-  # A pin that a new neighbour leaves without an access point stops the
-  # router with DRT-1231, also on a net that the repair did not touch. That
-  # net loses its wires too, and the router starts again.
+  # Every signal net is routed again from its guides. With the old wires
+  # kept, the closing run's router stopped twice with DRT-1231 on
+  # scan enable pins of untouched nets, and then stalled at 579 markers on
+  # the trunk and tap nets, which it had routed clean from the guides.
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+  puts "eco wires of $unrouted nets destroyed"
+
+  # A pin left without an access point still stops the router with
+  # DRT-1231. That net loses its wires, and the router starts again.
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   set attempt 1
