@@ -2,7 +2,7 @@ Closing run (run6)
 ==================
 
 Run6 is the flow from a clean clone of the repository in its own folder, on 8 threads, with every stage made by ``make``.
-The clone was made at commit ``616212b`` (outline and taps), ``make grt`` and ``make route`` ran there, and the clone was then brought forward to ``ad9792a`` (routed repair stage) for ``make final`` and to SIGNOFF_COMMIT for ``make signoff SIGNOFF_FLAGS=--record``.
+The clone was made at commit ``616212b`` (outline and taps), ``make grt`` and ``make route`` ran there, and the clone was then brought forward to ``ad9792a`` (routed repair stage) for ``make final`` (run6a, below), to ``e650820`` for ``make final`` again, and to ``fcfc969`` for ``make signoff NUM_CORES=16 SIGNOFF_FLAGS=--record``, which found the base up to date and ran its checks beside the reduced revision's ECO.
 The later commits changed no input of the stages already made, so no stage was redone or restarted by hand, but the run is three ``make`` calls at three commits rather than one ``make signoff`` at one.
 
 Outline
@@ -107,4 +107,82 @@ Sign-off's routing rules are checked on sampled tiles, which missed the router's
 The stage now removes every signal wire and routes the whole block from its guides (commit ``e650820``), which the help for ECOs on this kit gives as the fallback, and run6 is that route.
 ``scripts/check_layout.py`` on run6a read 48.74% utilization and failed the M7 band count by 9 tracks (see signoff/pending).
 
-ROUTED_RESULT
+Run6
+----
+
+With every signal wire removed, the routed repair's detailed route went from 21,560 violations to 0 in 56 min at 27.9 GB, on the same repair (the repair step gave the same figures in both sessions).
+The stage's own extraction then read:
+
+::
+
+   eco routed slow setup wns 5.4 ps tns 0.0 ps
+   eco routed slow hold wns 6.6 ps tns 0.0 ps
+   eco routed fast hold wns 7.1 ps tns 0.0 ps
+   eco routed slew violations 0
+   eco routed clock sink slew slow 70.9 ps at clkbuf_macro_0/A, nets over 65 ps 5
+
+The whole ``signoff run --record`` on run6 (``build/signoff`` in the clone, 8 threads) ended ``SIGNOFF PASS sbt_engine: 27 passed``, and wrote ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run5b
+     - run6a
+     - run6
+   * - Setup, func, SS / TT / FF (ps)
+     - -47.5 / +169.7 / +220.8
+     - +9.6 / +177.4 / +223.6
+     - +5.4 / +177.5 / +220.6
+   * - Hold, func and shift, SS / TT / FF (ps)
+     - +7.5 / +5.2 / +0.6
+     - +8.6 / +12.2 / +5.3
+     - +10.4 / +10.2 / +7.1
+   * - Setup, shift, SS (ps)
+     - +4,623
+     - +4,648
+     - +4,646
+   * - Port skew at SS (ps, limit 45.45)
+     - 25.9
+     - 18.8
+     - 18.4
+   * - Clock latency and skew at SS (ps)
+     - 342, 58
+     - 357, 65
+     - 356, 65
+   * - Clock-pin slew at TT (ps, limit 60)
+     - 71.3 on 7 pins
+     - 58.2
+     - 55.0
+   * - Electrical slew misses at SS
+     - 66
+     - 0
+     - 0
+   * - IR drop VSS / VDD
+     - 1.84% / 1.37%
+     - 1.53% / 1.05%
+     - 1.53% / 1.05%
+   * - Power, clock power (mW)
+     - 64.1, 6.1
+     - 64.8, 6.8
+     - 64.8, 6.8
+   * - DRC beyond stock rules, router violations
+     - 8, 0
+     - 0, 579 (router's own report)
+     - 0, 0
+   * - Utilization (check_layout), cells
+     - 46.84%, 55,932
+     - 48.74%, 56,208
+     - 48.74%, 56,208
+
+The worst setup path at SS is a merge FIFO read (``u_merge/g_lane[0].u_fifo/read_slot[7]`` to ``u_merge/trig_data[45]``) at +5.4 ps, and the lane register read that failed run4 and run5b now has slack to spare.
+The worst hold at FF is a scan link inside the merge FIFO of lane 1 (``g_slot[8].stored[32]`` to ``g_slot[0].stored[2]/SI``) at +7.1 ps, and at SS ``scan_in[2]`` to its first flop at +10.4 ps.
+The worst clock pin at TT is under a merge FIFO gate copy that the stage did not resize (55.0 ps); the five clock nets that the stage's extraction left over 65 ps at SS drive macro clock pins and tap inputs, which sign-off's pin slew does not judge.
+The project's own checks passed scan shift (16 of 16 chains), four-state reset, clock slew (no mode sets a clock-path limit) and utilization, and failed the M7 band count by 9 tracks (signoff/pending).
+
+What was not done
+-----------------
+
+- The closing run is three ``make`` calls at three commits in one clean clone, not one ``make signoff`` at one commit.
+- Why the router stalled with the old wires kept was not found; the stage now routes the whole block again, which costs about an hour where an incremental route was meant to take minutes.
+- The views of run6 and the reduced revision are in the integration notes only where they say so.

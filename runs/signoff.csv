@@ -2,16 +2,16 @@ name,figure,value
 sbt_engine,bench_cycles,33137
 sbt_engine,bench_latency_cycles,11
 sbt_engine,bench_terms_per_ns,4.4004
-sbt_engine,cell_area_um2,10079.6
-sbt_engine,core_area_um2,45450.4
-sbt_engine,die_area_um2,47462.2
+sbt_engine,cell_area_um2,9167.31
+sbt_engine,core_area_um2,43743.7
+sbt_engine,die_area_um2,45717.7
 sbt_engine,excepted_endpoints,608
 sbt_engine,exceptions,12
-sbt_engine,hold_slack_ns,-0.262801
+sbt_engine,hold_slack_ns,0.007138
 sbt_engine,max_delays_ns,30.909
 sbt_engine,period_ns,0.909
-sbt_engine,power_mw,167.364
-sbt_engine,setup_slack_ns,-0.48938
-sbt_engine,synth_cells,50835
-sbt_engine,timed_endpoints,49022
-sbt_engine,wire_length_um,651140
+sbt_engine,power_mw,64.7829
+sbt_engine,setup_slack_ns,0.005417
+sbt_engine,synth_cells,50628
+sbt_engine,timed_endpoints,50284
+sbt_engine,wire_length_um,561964
