@@ -15,3 +15,4 @@ run5,sbt_engine,detailed route (stopped at 115 violations after ten iterations),
 run5b,sbt_engine,GDS and full signoff run (run5's global route with the trunk rule changed),-47.5,-105,0.6,0,8 (M6.W.3 6; M7.W.3 2),47462,9135,55932,runs/routed-pass-2.rst
 run6a,sbt_engine,GDS and full signoff run (run6's routed repair with the old wires kept; its router stalled at 579 markers),9.6,0,5.3,0,579 router (sign-off's sampled checks 0),45718,9167,56208,runs/routed-pass-3.rst
 run6,sbt_engine,GDS and whole signoff run --record (SIGNOFF PASS),5.4,0,7.1,0,0,45718,9167,56208,runs/routed-pass-3.rst
+strip-2,sbt_engine_strip,GDS and whole signoff run --record (SIGNOFF PASS),2.4,0,5.7,0,0,41523,9208,56772,runs/strip.rst

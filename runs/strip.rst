@@ -149,6 +149,23 @@ lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, cr
 The own checks were each seen to fail on their planted fault (``make strip_faults``, ``tests/cases/make_strip_faults.py``, on ``build/strip/scratch5b/fin``): a west pin raised one track, two north pins swapped, one cell in six moved by a site, an SRAM moved, an M7 band left at full height, and macros added for utilization.
 With the target at 54% the good database already fails utilization, so that fault was also run with ``STRIP_UTIL_TARGET=52``, where every fault is caught by its own items and the good database passes.
 
+Run on the closing base (strip-2)
+---------------------------------
+
+``make signoff`` in the closing run's clean clone (``runs/routed-pass-3.rst``) cut the reduced revision from run6 beside the base's checks, on 8 threads, at commit ``fcfc969``, with every signal net routed again from its guides as in the base's routed repair:
+
+::
+
+   strip_outline: die 317.088 x 130.950 um (limit 131.203), core top 142.020 -> 128.790 um, north edge down 13.230 um
+   strip_outline: 147 north pins moved down, 243 nets unrouted
+   [INFO FLW-0970] 566 cells lie above the new core edge at 128.79 um
+   [INFO RSZ-0032] Inserted 564 hold buffers.
+
+The detailed route went from 21,581 violations to 0 in about 55 minutes, with no DRT-1231 stop.
+The own checks passed the pin comparison, moved share (566 of 56,208, 1.01%), SRAM places, utilization (53.90%) and bumps, and failed the M7 band count by 9 tracks, as the base does.
+``signoff run --record`` ended ``SIGNOFF PASS sbt_engine_strip: 28 passed``: frozen logic, ports, pins and pin order 0 changes, height share 0.908, width change 0, moved share 0.0101, setup +2.4 ps at SS, hold +5.7 ps at FF, clock-pin slew 53.9 ps at TT, IR drop 1.53% on VSS and 1.05% on VDD with the reduced outline's bumps.
+Why the repair added 564 hold buffers, against 148 on run5b, was not read.
+
 What failed or went unchecked
 -----------------------------
 
