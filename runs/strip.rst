@@ -1,5 +1,5 @@
-Reduced revision on run5b (strip-1)
-===================================
+Reduced revision (strip-1 on run5b, strip-2 on run6)
+====================================================
 
 The reduced revision ``sbt_engine_strip`` is an ECO on a copy of the routed base database (``eco/strip.mk``, ``make strip``).
 This record is its run on run5b (``build/run5b``) in ``build/strip/run5b`` on 4 threads, up to global route:
