@@ -70,8 +70,32 @@ $(STRIP_BUILD)/5_5_eco_vt.odb: $(STRIP_BUILD)/5_route.odb flow/eco_vt.tcl flow/e
 	grep "^eco vt" $(STRIP_BUILD)/logs/5_5_eco_vt.log
 	cp -p $@ $(STRIP_BUILD)/5_route.odb
 
+# HOLD SWAP
+# The threshold swap's counterpart for hold: cells on paths under the hold
+# margin are swapped one flavour slower where setup keeps its slack
+# (eco/strip_hold.tcl). The margin covers the 4 to 6 ps by which hold inside
+# a top reads worse than in the block alone. The result takes the place of
+# 5_route.odb, and the swap stage's result gets its time, so that make takes
+# neither as newer than the other.
+STRIP_HOLD_MARGIN ?= 5
+
+STRIP_HOLD_FIGURES = awk '/^eco hold swapped (slow|fast) (setup|hold) wns -?[0-9.]+ ps tns -?[0-9.]+ ps$$/ { timing++ } \
+	/^eco hold swapped endpoints failing (setup|hold) [0-9]+$$/ { endpoints++ } \
+	/^eco hold cells swapped [0-9]+$$/ { swapped++ } \
+	END { if (timing != 4 || endpoints != 2 || swapped != 1) { print "hold swap: figures missing or unparsed"; exit 1 } }'
+
+$(STRIP_BUILD)/5_6_eco_hold.odb: $(STRIP_BUILD)/5_5_eco_vt.odb eco/strip_hold.tcl
+	rm -f $@
+	$(STRIP_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/strip_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_hold $(ECO_SETTINGS) \
+		STRIP_HOLD_MARGIN=$(STRIP_HOLD_MARGIN)
+	test -s $@
+	$(STRIP_HOLD_FIGURES) $(STRIP_BUILD)/logs/5_6_eco_hold.log || { rm -f $@; exit 1; }
+	grep "^eco hold" $(STRIP_BUILD)/logs/5_6_eco_hold.log
+	cp -p $@ $(STRIP_BUILD)/5_route.odb
+	touch -r $@ $(STRIP_BUILD)/5_5_eco_vt.odb
+
 # FINISHING AND GDS
-$(STRIP_BUILD)/6_final.gds: $(STRIP_BUILD)/5_5_eco_vt.odb
+$(STRIP_BUILD)/6_final.gds: $(STRIP_BUILD)/5_6_eco_hold.odb
 	$(STRIP_FLOW) do-finish
 	$(STRIP_FLOW) do-gds
 
