@@ -21,3 +21,5 @@ run7b,sbt_engine,routed repair stopped (a second split of one clock net reused t
 run7c,sbt_engine,routed repair routed (eco's own extraction; stopped before sign-off for the threshold swap),-25.2,-64.8,5.8,0,0,45360,,,runs/routed-pass-4.rst
 run7,sbt_engine,GDS and whole signoff run --release (27 passed; record failed on run6's wire length),14.6,0,4.6,0,0,45360,9206,56221,runs/routed-pass-4.rst
 strip-3,sbt_engine_strip,GDS and whole signoff run --release (27 passed; hold FF -1.5 ps and record failed),11.3,0,-1.5,0,0,41268,9220,56401,runs/strip.rst
+run7bc,sbt_engine,views of run7's base after the band clearance (check_views PASS; view_faults PASS),,,,,,45360,,,runs/band-margins.rst
+strip-4,sbt_engine_strip,hold swap on strip-3's routed database (not signed off),11.3,0,1.6,,,41268,,,runs/strip.rst

@@ -226,3 +226,47 @@ The base reads +4.6 ps at FF on the same kind of path (``csr_addr[9]``).
 A hold pass in the threshold swap stage, which swaps cells on a hold path to a slower flavour while setup keeps its slack, would take ``input168`` to RVT on the same wires. It was not written or run in this session.
 The record holds run6's figures and is to be written again once the hold passes.
 Other figures: setup +11.3 ps at SS, hold +6.9 ps SS and +3.5 ps TT, port skew 25.2 ps, clock-pin slew 42.5 ps at TT, IR drop 1.51% on VSS and 0.90% on VDD, height share 0.9098, width change 0.
+
+Hold swap on run7's reduced revision (strip-4)
+----------------------------------------------
+
+``eco/strip_hold.tcl`` is the threshold swap's counterpart for hold, run after it (``make strip`` stage ``5_6_eco_hold.odb``).
+It takes the worst hold path under a 5 ps margin, swaps its first data cell that has a slower flavour of the same outline (SLVT to LVT, LVT to RVT), and keeps the swap only if the endpoint's hold slack rises, the block's worst hold slack does not fall and worst setup stays at or above the lesser of its value before and the 10 ps setup margin.
+Sequential cells and clock buffers keep their flavour, since a swap there moves the tree's arrivals.
+An endpoint with no cell left to swap is set aside.
+The margin covers the 4 to 6 ps by which hold inside a top reads worse than in the block alone.
+
+It was run on a copy of strip-3's swap result and extraction (``build/holdtest``, 4 threads):
+
+::
+
+   eco hold input fast hold wns -1.2 ps tns -1.2 ps
+   eco hold swap input168 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R
+   eco hold stuck u_csr_port.wdata_q[38]$_DFF_P_/D
+   eco hold swap input127 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R
+   eco hold swapped slow setup wns 11.3 ps tns 0.0 ps
+   eco hold swapped slow hold wns 15.5 ps tns 0.0 ps
+   eco hold swapped fast hold wns 1.6 ps tns 0.0 ps
+   eco hold cells swapped 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's extraction, strip-3
+     - Setup SS
+     - Hold SS
+     - Hold FF
+   * - Before the hold swap
+     - +11.3 ps
+     - +6.7 ps
+     - -1.2 ps
+   * - After
+     - +11.3 ps
+     - +15.5 ps
+     - +1.6 ps
+
+``wdata_q[38]`` stays under the margin at +1.6 ps, since its path holds only the input buffer, already at RVT, and BUFx2 is the kit's smallest buffer.
+A delay cell there would need a new placement and route, which the stage does not do.
+Sign-off read this path 0.3 ps worse than the flow on strip-3.
+The stage's figure check was seen to fail on its own log with the line of fast hold removed (``hold swap: figures missing or unparsed``).
+This trial was not signed off; the reduced revision's sign-off with the stage comes from the release run.
