@@ -184,3 +184,45 @@ What was not measured
 - Sign-off's ``SS.spef``, ``TT.spef`` and ``FF.spef`` are the same file in each run, since the kit has one set of extraction rules, so SS and FF differ here only by Liberty. The flow's ``6_final.spef``, extracted without sign-off's via resistances, was not used.
 - The script reports the spread against the 20 ps window and does not judge it. It exits 0 whatever the spread, because no limit binds the routed tree's taps, and sign-off's port-register skew (18.4 ps on the base, 19.3 ps on the reduced revision, limit 45.45 ps) is the routed check.
 - A macro with two clock pins is taken at the later one. Its input registers are those reached through any depth of logic on ``clk``, and registers of ``clk_csr`` are left out.
+
+Run7
+----
+
+The same measurement on run7's two routed databases (copies in ``build/tapspread/run7`` and ``build/tapspread/run7strip``, 2 threads), with the SPEFs of run7's ``signoff run --record`` on the base and of the reduced revision's ``signoff run``:
+
+::
+
+   SPREAD slow: 71 taps over 11078 registers; tap means 342.6 (clkbuf_tap_35) to 389.8 ps (clkbuf_tap_67),
+     spread 47.3 ps, 44 taps more than 20 ps before the latest; registers mean 363.7, 337.8 to 392.7 ps,
+     spread 54.9 ps; macro advance -31.3 to 12.5 ps over 21 macros
+   SPREAD fast: 71 taps over 11078 registers; tap means 214.6 (clkbuf_tap_24) to 237.0 ps (clkbuf_tap_13),
+     spread 22.5 ps, 2 taps more than 20 ps before the latest; registers mean 225.9, 210.8 to 242.6 ps,
+     spread 31.8 ps; macro advance -18.9 to 5.0 ps over 21 macros
+
+.. list-table:: Run7, routed, sign-off SPEF
+   :header-rows: 1
+
+   * - Revision and corner
+     - Spread of tap means
+     - Registers (ps)
+     - Macro advance (ps)
+   * - ``sbt_engine`` SS
+     - 47.3 ps
+     - 337.8 to 392.7 (54.9), mean 363.7
+     - -31.3 to +12.5, 3 of 21 ahead
+   * - ``sbt_engine`` FF
+     - 22.5 ps
+     - 210.8 to 242.6 (31.8), mean 225.9
+     - -18.9 to +5.0, 1 of 21 ahead
+   * - ``sbt_engine_strip`` SS
+     - 47.2 ps
+     - 338.2 to 393.1 (54.9), mean 364.2
+     - -31.1 to +12.2, 3 of 21 ahead
+   * - ``sbt_engine_strip`` FF
+     - 23.2 ps
+     - 211.2 to 243.2 (32.0), mean 226.4
+     - -18.9 to +4.8, 1 of 21 ahead
+
+The latest tap at SS, ``clkbuf_tap_67``, drives one register, so the spread of the tap means says less than the register spread, which fell from 65.2 to 54.9 ps against run6 and stays inside the 80 ps budget.
+The tap means still spread over twice the 20 ps window at SS, and the price macro ``u_front/g_price[1]`` is clocked 31.3 ps after its input registers.
+Sign-off's port skew (24.9 ps) and hold at the macro inputs pass on run7, so these figures break a plan budget and no sign-off limit.
