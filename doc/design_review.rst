@@ -238,12 +238,12 @@ No flow was run for these figures.
    * - C9
      - medium
      - The macros' 25 ps advance is counted from the latest tap's mean, not from the registers that drive them. Under the 80 ps window a register that drives a macro can be 40 ps ahead of the mean, so at SS the macro is clocked 15 ps after it. At FF the advance and the window shrink with the cells (a BUFx2 runs at 0.57 of its SS delay) while the macro's hold stays 55 ps, because its only view is typical. An index macro input driven from a register 22 ps ahead of the mean then needs 55 + 8 + 8 + about 10 ps of derate, 81 ps, against 44 to 48 ps from clock to QN, so two HB1xp67 on each of the 1,734 inputs, about 200 um2.
-     - Done in part. Each macro hangs one cell above the nearest register that drives its inputs, so it shares that register's tree at every corner. It is not balanced at FF against all of its input registers. On run6's routed database (``runs/tap-spread.rst``) 19 of 21 macros are clocked after the mean of their input registers at SS, the price macros by up to 26.2 ps, so the planned lead of one cell is not there after the routed repair. Sign-off's hold at the macro inputs passes with hold buffers.
+     - Done in part. Each macro hangs one cell above the nearest register that drives its inputs, so it shares that register's tree at every corner. It is not balanced at FF against all of its input registers. On run6's routed database (``runs/tap-spread.rst``) 19 of 21 macros are clocked after the mean of their input registers at SS, the price macros by up to 26.2 ps, so the planned lead of one cell is not there after the routed repair. Run7 reads the same: 18 of 21 after, the price macro ``u_front/g_price[1]`` by 31.3 ps. Sign-off's hold at the macro inputs passes with hold buffers.
      - ``signoff run`` hold at SS and FF on the macro inputs, with the hold cells on macro inputs counted in the run record.
    * - C10
      - medium
      - The balance is measured on clock nets routed alone, with the platform's RC per micron and no neighbours. The final route puts data nets beside the tap trees and gate nets at minimum spacing, densely in the lanes and the merge and sparsely in the strip. About 2 fF of coupling on a 40 um gate net adds 4 ps at SS to that gate alone, and three such levels in a dense region make about 10 ps, half the 20 ps window between taps, that the balance never saw. The reduced revision cannot repeat the method at all, because its ECO works on the routed database, where no clock net can be routed alone, and it reroutes the nets of every moved cell.
-     - Open. No balance step runs on extracted parasitics. ``scripts/report_tap_spread.tcl`` measured run6 (``runs/tap-spread.rst``): the tap means spread over 41.7 ps at SS and 22.9 ps at FF on the routed base, against 22.6 ps at SS in the tree stage and the specification's 20 ps window, and the registers over 65.2 ps at SS, inside the 80 ps budget. Every tap came earlier than the estimate, the large gate taps by about 41 ps and the small taps by about 28 ps, so the error has the opposite sign to the one this case predicted. The reduced revision keeps the base's tap means within 2 ps. Sign-off's port skew and hold pass on both revisions.
+     - Open. No balance step runs on extracted parasitics. ``scripts/report_tap_spread.tcl`` measured run6 (``runs/tap-spread.rst``): the tap means spread over 41.7 ps at SS and 22.9 ps at FF on the routed base, against 22.6 ps at SS in the tree stage and the specification's 20 ps window, and the registers over 65.2 ps at SS, inside the 80 ps budget. Every tap came earlier than the estimate, the large gate taps by about 41 ps and the small taps by about 28 ps, so the error has the opposite sign to the one this case predicted. The reduced revision keeps the base's tap means within 2 ps. Sign-off's port skew and hold pass on both revisions. Run7 measured 47.3 ps between tap means at SS and 22.5 ps at FF, with the registers over 54.9 ps at SS, and its port skew (24.9 ps) and hold pass too.
      - ``signoff run`` port-register skew at SS and FF on both revisions. The spread between taps from the extracted parasitics in the run record of each revision.
    * - C11
      - medium
