@@ -16,7 +16,7 @@ Cause
 The abstract opens each band one M7 track pitch (64 nm) wider on both sides, so that the top's wire on a band's outer track keeps the wide-metal spacing of 72 nm from the block.
 The macro grid puts an M5 strap every 2.88 um over each macro and a stack from M5 to M8 where it crosses an M8 strap.
 pdngen drops a stack that would cut an M7 obstruction, but it does not keep one clear of it.
-Since run7 widened the bands a track at a time, four band edges (the second, third, nineteenth and twentieth band) stand 45 nm west of a macro strap at x 21.277, 32.797, 217.117 and 228.637 um:
+Since run7 widened the bands a track at a time, the east edges of four bands (the second, third, nineteenth and twentieth) stand 56 nm west of the M7 pads of a macro strap's stacks, at x 21.288, 32.808, 217.128 and 228.648 um (the via boxes below include the wider M6 enclosure):
 
 ::
 
@@ -24,7 +24,8 @@ Since run7 widened the bands a track at a time, four band edges (the second, thi
    via via6_7_120_1600_8_1_340_80 21.277 5.258 21.331 5.872 STRIPE
    via via7_8_120_1600_8_1_340_80 21.277 4.765 21.331 6.365 STRIPE
 
-The 28 stacks there (56 M7 shapes, a V6 and a V7 array each) would break the top's spacing on the band's outer track over the macros, between y 5.3 and 92.3 um.
+The 28 stacks there (56 M7 shapes, a V6 and a V7 array each, between y 5.3 and 92.3 um) keep exactly 72 nm from a wire on the band's outer track, but they lie on the track just outside the band, which the abstract opens.
+A top router that used that opening over the macros would short to them, so the abstract may not hide them.
 ``scripts/check_layout.py`` counts free tracks inside the bands, which these shapes don't touch, so it passed run7.
 
 Fix
