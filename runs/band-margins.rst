@@ -25,7 +25,7 @@ Since run7 widened the bands a track at a time, the east edges of four bands (th
    via via7_8_120_1600_8_1_340_80 21.277 4.765 21.331 6.365 STRIPE
 
 The 28 stacks there (56 M7 shapes, a V6 and a V7 array each, between y 5.3 and 92.3 um) keep exactly 72 nm from a wire on the band's outer track, but they lie on the track just outside the band, which the abstract opens.
-A top router that used that opening over the macros would short to them, so the abstract may not hide them.
+A top wire on that track over the macros would stand 8 nm from them, so the abstract may not hide them.
 ``scripts/check_layout.py`` counts free tracks inside the bands, which these shapes don't touch, so it passed run7.
 
 Fix
