@@ -24,10 +24,14 @@ step() {
   fi
 }
 
-# The feed points that sign-off reads must be those of this layout.
+# The feed points that sign-off reads must be those of this layout. The
+# band clearance writes some supply wires anew, so the layout lists the same
+# points in another order, and both files are compared sorted.
 bumps_current() {
   openroad -python -no_splash -exit flow/bumps.py build/sbt_engine/6_final.odb build/bumps.toml &&
-    diff -u signoff/sbt_engine.bumps.toml build/bumps.toml
+    sort signoff/sbt_engine.bumps.toml > build/bumps.committed.sorted &&
+    sort build/bumps.toml > build/bumps.layout.sorted &&
+    diff -u build/bumps.committed.sorted build/bumps.layout.sorted
 }
 
 step flow make final NUM_CORES="$cores"
