@@ -33,3 +33,78 @@ The base's ``signoff run --release`` was then run by hand on the same database, 
 The record of run7 holds, and every figure that it keeps is equal to run7's (setup 14.622 ps, hold 4.551 ps, wire 581,970 um, 64.68 mW).
 Only the IR drop on VSS moved, from 1.51% to 1.58% (11.1 mV, at ``g_lane[3].u_lane/g_bank[0].u_sums/u_sram``), for the 28 stacks taken out. VDD stays at 0.90%.
 The project's checks in the same run passed: ``check_layout`` (49.22%, 23.9% SLVT, 1,647 of 4,867 band tracks), clock slew (no SDC sets a clock-path limit), scan shift (16 of 16 chains) and xcheck (5,346 samples, no unknown control output).
+
+Reduced revision
+----------------
+
+The reduced revision was cut from run8's base in the same make (strip-5 in ``runs/strip.rst``), and its flow and own checks passed.
+Its ``signoff run --release`` in the make failed only on the record, which held run6's figures:
+
+::
+
+   FAIL  record       19 of 21 items passed, 0 s
+           fail moved_share: 0.009516, recorded as 0.01007 (within 0.000201)
+           fail wire_length_um: 5.7977e+05, recorded as 5.6121e+05 (within 1.12e+04)
+   SIGNOFF FAIL sbt_engine_strip (not signed off): 28 passed; failed: record; not applicable: lock, antenna, rebuilt, levels, faults
+
+``signoff run --record`` on the same database (6 threads, ``build/signoff-strip-record``) wrote its figures to ``runs/signoff.csv`` and failed only because the pending row of the stale record no longer had anything under it:
+
+::
+
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row sbt_engine_strip:record: remove the row
+
+With the row removed (``2bdc71f``), ``signoff run --release`` ran once more on the same database, from a checkout of that commit with the release clone's build folder given as ``-D build`` and ``-D base`` (8 threads, ``build/signoff-strip-release``):
+
+::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS sbt_engine_strip: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+It counts one check more than the runs in the clone, because the lock comparison, which has nothing to compare in a clone, ran and passed there.
+
+.. list-table:: Run8, ``signoff run`` figures
+   :header-rows: 1
+
+   * - Figure
+     - ``sbt_engine``
+     - ``sbt_engine_strip``
+   * - Setup func SS, TT, FF (ps)
+     - +14.6, +142.2, +198.7
+     - +12.3, +145.8, +201.3
+   * - Setup shift SS (ps)
+     - +4,592
+     - +4,596
+   * - Hold func and shift SS, TT, FF (ps)
+     - +15.3, +11.5, +4.6
+     - +15.7, +9.0, +1.75
+   * - Worst hold at FF
+     - ``csr_addr[9]`` to ``u_csr_port.addr_q[9]``
+     - ``csr_wdata[38]`` to ``u_csr_port.wdata_q[38]``
+   * - Port skew SS, clock-pin slew TT (ps)
+     - 24.9, 43.4
+     - 25.0, 43.2
+   * - IR drop VSS, VDD
+     - 1.58%, 0.90%
+     - 1.58%, 0.90%
+   * - Power (mW)
+     - 64.68
+     - 64.68
+   * - Utilization, cells placed
+     - 49.22%, 56,221
+     - 54.27%, 56,400
+   * - Die (um)
+     - 315.792 x 143.640
+     - 315.792 x 130.680
+   * - DRC beyond stock rules, router violations
+     - 0, 0
+     - 0, 0
+   * - Wire length (um)
+     - 581,970
+     - 579,768
+
+Views
+-----
+
+Both revisions' views were made from run8's databases with ``make views_revision VIEWS_DESIGN=REVISION VIEWS_SOURCE=build/rel1/REVISION VIEWS_THREADS=2``, where ``build/rel1`` is the release clone's build folder.
+``scripts/check_views.py`` passed every item on both (27 bands open, 1,647 of 4,867 band tracks free at 72 nm, 357 ports, 348 and 315 feed points, 189 clocked outputs and clocks in corner order), and ``make view_faults`` caught its seven faults on both.

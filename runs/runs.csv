@@ -23,3 +23,5 @@ run7,sbt_engine,GDS and whole signoff run --release (27 passed; record failed on
 strip-3,sbt_engine_strip,GDS and whole signoff run --release (27 passed; hold FF -1.5 ps and record failed),11.3,0,-1.5,0,0,41268,9220,56401,runs/strip.rst
 run7bc,sbt_engine,views of run7's base after the band clearance (check_views PASS; view_faults PASS),,,,,,45360,,,runs/band-margins.rst
 strip-4,sbt_engine_strip,hold swap on strip-3's routed database (not signed off),11.3,0,1.6,,,41268,,,runs/strip.rst
+run8,sbt_engine,release run from a clean clone of 1921fe3: GDS; signoff run --release by hand on its database (SIGNOFF PASS 28); bump check failed on order,14.6,0,4.6,0,0,45360,9206,56221,runs/release-run.rst
+strip-5,sbt_engine_strip,cut from run8's base in the release run: signoff run --release failed only on the stale record; after --record SIGNOFF PASS,12.3,0,1.75,0,0,41268,9219,56400,runs/strip.rst

@@ -270,3 +270,23 @@ A delay cell there would need a new placement and route, which the stage does no
 Sign-off read this path 0.3 ps worse than the flow on strip-3.
 The stage's figure check was seen to fail on its own log with the line of fast hold removed (``hold swap: figures missing or unparsed``).
 This trial was not signed off; the reduced revision's sign-off with the stage comes from the release run.
+
+Release run (strip-5)
+---------------------
+
+Run8's ``make signoff`` cut the reduced revision from its base at ``1921fe3`` on 8 threads (``runs/release-run.rst``).
+The cut, placement and repair match strip-3 (535 cells above the new core edge, 179 hold buffers against 180), the route ended with no violation, and the two swap stages gave:
+
+::
+
+   eco vt input fast hold wns -0.7 ps tns -0.7 ps
+   eco vt cells swapped 1
+   eco hold swap input168 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R
+   eco hold swap input127 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R
+   eco hold stuck u_csr_port.wdata_q[38]$_DFF_P_/D
+   eco hold swapped slow setup wns 12.3 ps tns 0.0 ps
+   eco hold swapped fast hold wns 2.1 ps tns 0.0 ps
+   eco hold cells swapped 2
+
+Sign-off reads hold at FF +1.75 ps on the same path (``csr_wdata[38]``), setup +12.3 ps at SS, and every check but the stale record passed in the make.
+The own checks passed: pins (west, east and south identical, 147 north pins 12.960 um lower in the base order), moved share 535 of 56,221 (0.95%, 179 added, 3 resized), 21 SRAMs in place, utilization 54.27%, 1,647 band tracks, bumps.
