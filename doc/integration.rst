@@ -10,6 +10,7 @@ Every figure in these notes names its run.
 The figures come from run8, the release run (run record *Release run (run8)*), and from the ``signoff run --release`` on each revision's database, ``build/signoff-release`` for the base and ``build/signoff-strip`` for the reduced revision.
 Run8's databases are those after each revision's swap stages and, in the base, the band clearance, the ones that its sign-off read.
 Run8 repeats run7 in every stage up to the threshold swap and in every figure that sign-off records for the base, so where these notes quote run7 for the base, run8 reads the same.
+Release 1.0 is run9, one unbroken ``make signoff`` from a clean clone of ``b361cbc`` (run record *Release runs*, section *Run9: release 1.0*). Every figure of its two sign-off reports equals run8's, and its views, made with ``make views`` in the same clone, equal run8's in every Liberty model, SPEF (but the date line), netlist, SDC, pin plan and bump file, and in the LEF but for its header line, which names the source folder. So where these notes quote run8, run9 reads the same.
 
 Views
 =====
@@ -17,6 +18,7 @@ Views
 ``make views`` builds the views of both revisions from their routed databases into ``build/views/REVISION/``, and ``make views_sbt_engine`` or ``make views_sbt_engine_strip`` builds one.
 ``VIEWS_SOURCE_REVISION`` names the folder that holds the revision's ``6_final.odb`` and ``6_final.gds`` (by default ``build/sbt_engine`` and ``build/sbt_engine_strip``).
 The views of run8 were made from its databases in the release clone, with ``make views_revision VIEWS_DESIGN=REVISION VIEWS_SOURCE=FOLDER VIEWS_THREADS=2``, and both passed their check.
+The views of run9 were made with ``make views NUM_CORES=8`` in its clone, and ``make view_faults NUM_CORES=8`` followed; both revisions passed their check and every planted fault was caught.
 The views are build outputs and are not committed. Their generators are in ``flow/views/``.
 
 .. list-table::
@@ -583,6 +585,7 @@ What the views rest on
 - The views of run8 pass their check on both revisions, and ``make view_faults`` catches its seven faults on both (see Check of the views).
 - Both SRAMs have only a typical view, and the same view serves every corner. Every figure of the models that involves an SRAM path is an estimate, at SS and FF most of all, and the models carry no 10% macro derate.
 - ``write_timing_model`` leaves out derates, uncertainty and port loads, so the top applies its own 5% OCV and uncertainty to the models.
+- The block's least hold slack at FF is at register-port inputs: 4.6 ps on ``csr_addr[9]`` in the base and 1.75 ps on ``csr_wdata[38]`` in the reduced revision, against an input that changes at the block's mean clock arrival. No flat timing of the block inside a top has been run here. The top's own wire to these pins and its clock at the block's pin can take a few picoseconds from these figures, so the top checks hold on these ports flat, with the block's netlist and FF SPEF, and adds delay on its side where a port reads below zero.
 - The models give the late clock-to-output only. The top's hold checks at receivers of the block's outputs must use the earliest output above, not the model.
 - The models are written in ``func``, with ``test_mode`` and ``scan_en`` held at 0, so those two ports carry no arc.
 - ``rst_n`` and ``rst_csr_n`` carry a setup arc to their clocks and no hold arc, from the bound on their wires to the synchronizers. The top treats them as the asynchronous inputs they are.

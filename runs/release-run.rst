@@ -1,5 +1,57 @@
-Release run (run8)
-==================
+Release runs (run9 and run8)
+============================
+
+Run9: release 1.0
+-----------------
+
+Run9 is one ``make signoff`` from a clean clone of commit ``b361cbc`` on 8 threads, with ``signoff run --release`` on both revisions inside the make, launched with an empty ``HOME``:
+
+::
+
+   git clone <repository> rel2 && cd rel2
+   make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release
+
+It started at 08:58 and ended at 13:41 (4 h 43 min), unbroken and with no step run again.
+The base's GDS was written at 12:02 (3 h 4 min), the reduced revision's at 13:18.
+The make's summary:
+
+::
+
+   === sbt_engine bumps: passed
+   SIGNOFF PASS sbt_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   === sbt_engine layout: passed
+   === sbt_engine clock_slew: passed
+   === sbt_engine scan_shift: passed
+   === sbt_engine xcheck: passed
+   === sbt_engine_strip flow: passed
+   === sbt_engine_strip checks: passed
+   SIGNOFF PASS sbt_engine_strip: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   signoff level sbt_engine: 7 passed, 0 failed
+   signoff level sbt_engine_strip: 3 passed, 0 failed
+
+The reduced revision counts one check fewer than run8's pass by hand, since the lock comparison has nothing to compare against in a clone and is not applicable there.
+
+The commits from ``1921fe3`` to ``b361cbc`` change no input of any stage.
+The synthesized, floorplanned, placed and clock-tree databases are byte-identical to run8's (and so to run7's).
+The later databases are not byte-identical, but every figure of both sign-off reports (``report.json``: 1,373 values for the base, 1,442 for the reduced revision) equals run8's, except the bench's run time and the folder names in three texts.
+So the table of run8 below holds for run9 in every figure.
+The project's checks read the same: ``check_layout`` 49.22% and 54.27%, pins identical on the west, east and south edges with 147 north pins 12.960 um lower in the base order, 535 of 56,221 cells moved (0.95%), 21 SRAMs in place.
+
+Views of run9
+~~~~~~~~~~~~~
+
+After the make, ``make views NUM_CORES=8`` and ``make view_faults NUM_CORES=8`` ran in the same clone (10 min):
+
+::
+
+   check_views: PASS, sbt_engine
+   check_views: PASS, sbt_engine_strip
+   make_view_faults: PASS, 7 faults each caught by its own item, and abstract.py stopped on a wire in a band
+
+(the last line once for each revision). Compared with run8's views, file by file, the Liberty models at SS, TT and FF, the netlists, the SDCs of both modes, the pin plans and the bump files are identical, the SPEF files differ only in their date line, and the LEF abstracts only in the header line that names the source folder.
+
+Run8
+----
 
 Run8 is one ``make signoff`` from a clean clone of commit ``1921fe3`` on 8 threads, with ``signoff run --release`` on both revisions:
 
@@ -12,7 +64,7 @@ It started at 03:44 and the base's GDS was written at 06:48 (3 h 4 min).
 ``1921fe3`` differs from run7's last commit in three stages only: the band clearance after the threshold swap (``runs/band-margins.rst``), the finishing stage that follows it, and the reduced revision's hold swap (``runs/strip.rst``, strip-4).
 
 Base revision
--------------
+~~~~~~~~~~~~~
 
 Every stage up to the threshold swap repeated run7 exactly.
 The synthesized, floorplanned, placed and clock-tree databases are byte-identical to run7's, and the later ones give the same figures: global route 701,896 um with the same stage timing, detailed route 589,872 um and 678,760 vias, and the routed repair's 80 report lines equal to run7's (176 cells added, 68 resized, 483 nets to route).
@@ -35,7 +87,7 @@ Only the IR drop on VSS moved, from 1.51% to 1.58% (11.1 mV, at ``g_lane[3].u_la
 The project's checks in the same run passed: ``check_layout`` (49.22%, 23.9% SLVT, 1,647 of 4,867 band tracks), clock slew (no SDC sets a clock-path limit), scan shift (16 of 16 chains) and xcheck (5,346 samples, no unknown control output).
 
 Reduced revision
-----------------
+~~~~~~~~~~~~~~~~
 
 The reduced revision was cut from run8's base in the same make (strip-5 in ``runs/strip.rst``), and its flow and own checks passed.
 Its ``signoff run --release`` in the make failed only on the record, which held run6's figures:
@@ -104,7 +156,7 @@ It counts one check more than the runs in the clone, because the lock comparison
      - 579,768
 
 Views
------
+~~~~~
 
 Both revisions' views were made from run8's databases with ``make views_revision VIEWS_DESIGN=REVISION VIEWS_SOURCE=build/rel1/REVISION VIEWS_THREADS=2``, where ``build/rel1`` is the release clone's build folder.
 ``scripts/check_views.py`` passed every item on both (27 bands open, 1,647 of 4,867 band tracks free at 72 nm, 357 ports, 348 and 315 feed points, 189 clocked outputs and clocks in corner order), and ``make view_faults`` caught its seven faults on both.

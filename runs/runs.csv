@@ -25,3 +25,5 @@ run7bc,sbt_engine,views of run7's base after the band clearance (check_views PAS
 strip-4,sbt_engine_strip,hold swap on strip-3's routed database (not signed off),11.3,0,1.6,,,41268,,,runs/strip.rst
 run8,sbt_engine,release run from a clean clone of 1921fe3: GDS; signoff run --release by hand on its database (SIGNOFF PASS 28); bump check failed on order,14.6,0,4.6,0,0,45360,9206,56221,runs/release-run.rst
 strip-5,sbt_engine_strip,cut from run8's base in the release run: signoff run --release failed only on the stale record; after --record SIGNOFF PASS,12.3,0,1.75,0,0,41268,9219,56400,runs/strip.rst
+run9,sbt_engine,release 1.0: one unbroken make signoff --release from a clean clone of b361cbc (SIGNOFF PASS 28; own checks pass; figures equal to run8),14.6,0,4.6,0,0,45360,9206,56221,runs/release-run.rst
+strip-6,sbt_engine_strip,cut from run9's base in the same make: SIGNOFF PASS 29 (lock not applicable in a clone); strip_check passes; figures equal to strip-5,12.3,0,1.75,0,0,41268,9219,56400,runs/release-run.rst

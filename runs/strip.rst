@@ -290,3 +290,10 @@ The cut, placement and repair match strip-3 (535 cells above the new core edge, 
 
 Sign-off reads hold at FF +1.75 ps on the same path (``csr_wdata[38]``), setup +12.3 ps at SS, and every check but the stale record passed in the make.
 The own checks passed: pins (west, east and south identical, 147 north pins 12.960 um lower in the base order), moved share 535 of 56,221 (0.95%, 179 added, 3 resized), 21 SRAMs in place, utilization 54.27%, 1,647 band tracks, bumps.
+
+Release 1.0 (strip-6)
+---------------------
+
+Strip-6 is the reduced revision cut from run9's base in release 1.0's ``make signoff`` (``runs/release-run.rst``).
+Its inputs are strip-5's, and every figure of its sign-off report equals strip-5's: ``SIGNOFF PASS sbt_engine_strip: 29 passed`` from ``signoff run --release`` inside the make, with the lock comparison not applicable in a clone.
+``make strip_check`` passed there with strip-5's figures (pins, 535 cells moved, 21 SRAMs in place, 54.27%).
