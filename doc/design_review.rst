@@ -178,6 +178,28 @@ Review of the changed plan
      - Clock gates only gate data registers. Valids, pointers, counts, credits and the tag run on the free clock.
      - ``+test=core_reset`` (traffic after the reset).
 
+Window after a core reset
+=========================
+
+The fix of V1 was changed after the RTL freeze.
+The core reset sweeps had shown that a CONTROL or STATUS write raised during a minimum-length reset could reach the agent after its flag had cleared, and then take effect.
+The flag now stays set until an operation completes or the request level has stayed low for 256 ``clk`` cycles, which leaves the window stated in the interface document (Ordering of register operations).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - W1
+     - low
+     - A CONTROL or STATUS write that is the first operation after a core reset may be acknowledged without effect when its ``csr_req`` rises within 12 ``clk_csr`` cycles (240 ns) of ``rst_n`` rising. Without a run in that window, a flag that stays set too long passes every other test, because the host procedure after a core reset starts with a STATUS read, which completes an operation.
+     - No RTL change. The bench applies one core reset for each ``clk_csr`` cycle of ``csr_req`` from 3 cycles before the release to 14 after it, and reads the register back. A reset is at its minimum length unless the request rises before its release. A request raised during the reset must have no effect, and one raised more than 240 ns after the release must take effect. In both runs the write had no effect with ``csr_req`` 9 to 189 ns after ``rst_n`` (offsets 0 to 9) and took effect from 209 ns (offset 10) on, so the RTL agrees with the interface in every cycle.
+     - ``+test=reset_window +kind=control`` and ``+test=reset_window +kind=status`` (18 core resets each, offsets -3 to 14).
+
 Clock tree review
 =================
 

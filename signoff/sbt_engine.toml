@@ -6,6 +6,13 @@ synth = "build/sbt_engine/1_2_yosys.v"
 odb = "build/sbt_engine/6_final.odb"
 gds = "build/sbt_engine/6_final.gds"
 
+# HOLD FOR THE TOP
+# Hold inside a top reads 4 to 6 ps worse than in the block alone, so the
+# block keeps 6 ps at every corner in both modes.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
 # MODES
 [[mode]]
 name = "func"
@@ -43,6 +50,8 @@ plusargs = [
   "+test=csr_reset_sweep +kind=write +seed=38 +verilator+rand+reset+2 +verilator+seed+38",
   "+test=csr_reset_sweep +kind=read +seed=39 +verilator+rand+reset+2 +verilator+seed+39",
   "+test=table_operations +seed=40",
+  "+test=reset_window +kind=control +seed=41 +verilator+rand+reset+2 +verilator+seed+41",
+  "+test=reset_window +kind=status +seed=42 +verilator+rand+reset+2 +verilator+seed+42",
 ]
 
 # CROSSINGS

@@ -43,6 +43,13 @@ figure = "moved_share"
 value = "cells_moved / (placed_cells - cells_added + cells_removed)"
 max = 0.15
 
+# HOLD FOR THE TOP
+# Hold inside a top reads 4 to 6 ps worse than in the block alone, so the
+# block keeps 6 ps at every corner in both modes.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
 # MODES
 [[mode]]
 name = "func"

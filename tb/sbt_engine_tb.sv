@@ -2987,6 +2987,145 @@ module sbt_engine_tb;
     readback_config(1'b1);
   endtask
 
+  // TEST FIRST WRITE AFTER A CORE RESET
+  // One core reset for each offset, in clk_csr cycles, of a CONTROL or STATUS
+  // write's csr_req from the rst_n release. Raised during the reset the write
+  // must have no effect, raised within WINDOW_CYCLES after it either outcome is
+  // allowed, and raised later it must take effect.
+  localparam int WINDOW_CYCLES = 12;
+  localparam int WINDOW_FIRST = -3;
+  localparam int WINDOW_LAST = 14;
+  localparam int ALLOW_NONE = 0;
+  localparam int ALLOW_EITHER = 1;
+  localparam int ALLOW_EFFECT = 2;
+
+  function automatic string allowed_text(int allowed);
+    case (allowed)
+      ALLOW_NONE: return "no effect";
+      ALLOW_EFFECT: return "effect";
+      default: return "either";
+    endcase
+  endfunction
+
+  // The release falls 1 ns before the clk_csr edge at which the access of
+  // offset 0 starts. The gap is measured between the pins.
+  task automatic window_trial(input int kind, input int offset, output bit effect);
+    logic [15:0] address;
+    string       name;
+    string       outcome;
+    real         release_time;
+    real         request_time;
+    real         gap_ns;
+    int          allowed;
+    logic [63:0] value;
+    address = (kind == SWEEP_STATUS) ? ADDR_STATUS : ADDR_CONTROL;
+    name = (kind == SWEEP_STATUS) ? "STATUS" : "CONTROL";
+    release_time = 0.0;
+    request_time = 0.0;
+    repeat (4) @(posedge clk_csr);
+    fork
+      begin
+        if (offset < 0) begin
+          repeat (4 + offset) @(posedge clk_csr);
+          step_off_edges();
+          rst_n = 1'b0;
+          repeat (-offset - 1) @(posedge clk_csr);
+          #(real'(csr_period_ps) / 1000.0 - 1.0);
+          step_off_edges();
+          rst_n = 1'b1;
+        end else begin
+          repeat (3) @(posedge clk_csr);
+          #(real'(csr_period_ps - CORE_RESET_CYCLES * period_ps) / 1000.0 - 1.0);
+          step_off_edges();
+          core_reset_min();
+        end
+        release_time = $realtime;
+      end
+      begin
+        repeat (4 + offset) @(posedge clk_csr);
+        csr_edge_stamp = $realtime;
+        csr_access(1'b1, address, (rand64() & ~64'h1) | 64'h1);
+      end
+      begin
+        @(posedge csr_req);
+        request_time = $realtime;
+      end
+    join
+
+    // Outcome read back
+    reg_read(address, value);
+    effect = (kind == SWEEP_STATUS) ? !value[0] : value[0];
+    outcome = effect ? "took effect" : "had no effect";
+    gap_ns = request_time - release_time;
+    if (gap_ns < 0.0)
+      allowed = ALLOW_NONE;
+    else if (gap_ns <= real'(WINDOW_CYCLES * csr_period_ps) / 1000.0)
+      allowed = ALLOW_EITHER;
+    else
+      allowed = ALLOW_EFFECT;
+    $display("offset %0d: csr_req %0.3f ns after rst_n, %s write %s (interface: %s)", offset, gap_ns, name,
+             outcome, allowed_text(allowed));
+    if (value[63:1] != 0)
+      fail($sformatf("%s reads %h", name, value));
+    if ((allowed == ALLOW_NONE && effect) || (allowed == ALLOW_EFFECT && !effect))
+      fail($sformatf("%s write at offset %0d, %0.3f ns after rst_n, %s, expected %s", name, offset, gap_ns,
+                     outcome, allowed_text(allowed)));
+
+    // The model follows what was read, and the other register must be untouched
+    if (kind == SWEEP_STATUS) begin
+      m_stale = value[0];
+      reg_check(ADDR_CONTROL);
+    end else begin
+      m_enable = value[0];
+      enable_known = 1'b1;
+      // Disabled since the reset, so no stall cycle was counted
+      if (!effect) begin
+        stall_min = 0;
+        stall_max = 0;
+      end
+      reg_check(ADDR_STATUS);
+      if (leg_ready !== value[0])
+        fail($sformatf("leg_ready is %b with CONTROL.enable %b", leg_ready, value[0]));
+    end
+  endtask
+
+  task automatic test_reset_window();
+    int    kind;
+    string name;
+    int    last_none;
+    int    first_effect;
+    bit    effect;
+    watchdog_ns = 200000.0;
+    kind = sweep_kind();
+    name = (kind == SWEEP_STATUS) ? "STATUS" : "CONTROL";
+    if (kind != SWEEP_CONTROL && kind != SWEEP_STATUS) begin
+      $display("BENCH FAIL: test=reset_window needs +kind=control or +kind=status");
+      $fatal(1, "bad kind");
+    end
+
+    // An update waits at the port while the engine is disabled
+    define_leg(1000, 0, 0, rand32(), 5000);
+    random_power_on("both", 1000);
+    load_config();
+
+    last_none = WINDOW_FIRST - 1;
+    first_effect = WINDOW_LAST + 1;
+    for (int offset = WINDOW_FIRST; offset <= WINDOW_LAST; offset++) begin
+      window_trial(kind, offset, effect);
+      if (!effect)
+        last_none = offset;
+      else if (first_effect > WINDOW_LAST)
+        first_effect = offset;
+    end
+    $display("%s write after a core reset: no effect up to offset %0d, took effect from offset %0d", name,
+             last_none, first_effect);
+
+    enable_engine();
+    wait_idle();
+    check_counters_exact();
+    readback_config(1'b1);
+  endtask
+
   // TEST REGISTER OPERATIONS ON EVERY TABLE UNDER TRAFFIC
   // Terms run in all four lanes while every table is read and written. Words in
   // use are read while they move or written with the value they hold, so the
@@ -3234,6 +3373,7 @@ module sbt_engine_tb;
       "core_reset_sweep": test_core_reset_sweep();
       "csr_reset_sweep": test_csr_reset_sweep();
       "table_operations": test_table_operations();
+      "reset_window": test_reset_window();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $fatal(1, "unknown test");
