@@ -26,7 +26,7 @@ SDC_FILE  ?= constraints/func.sdc
 SRAM_DIR  ?= macros/sram_128x64_1r1w
 SRAM_VIEWS = $(SRAM_DIR)/sram_128x64_1r1w.lef $(SRAM_DIR)/sram_128x64_1r1w.lib
 
-.PHONY: all synth floorplan place cts grt route eco final early check check_layout check_clock_slew tap_spread layout_faults scan_shift signoff clean ci test xcheck function cases FORCE
+.PHONY: all synth floorplan place cts grt route eco final early check band_margin_fault check_spares check_spares_placed spare_faults check_layout check_clock_slew tap_spread layout_faults scan_shift signoff clean ci test xcheck function cases FORCE
 all: place
 
 # CONTENT HASHES
@@ -36,8 +36,8 @@ config_section = awk '/^\# [A-Z ]+$$/ { keep = ($$0 ~ /$(1)/) } keep' flow/confi
 
 SYNTH_INPUTS     = $(RTL_FILES) $(wildcard $(dir $(SDC_FILE))*.sdc) $(SRAM_VIEWS)
 FLOORPLAN_INPUTS = flow/floorplan.py flow/post_floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
-                   flow/pdn.tcl flow/check_supply.tcl flow/check_constraints.tcl flow/fastroute.tcl flow/scan.tcl
-PLACE_INPUTS     = flow/scan_stitch.tcl flow/scan_enable.tcl flow/scan.tcl flow/place_checks.tcl flow/check_supply.tcl \
+                   flow/pdn.tcl flow/post_pdn.tcl flow/check_supply.tcl flow/check_constraints.tcl flow/fastroute.tcl flow/scan.tcl
+PLACE_INPUTS     = flow/scan_stitch.tcl flow/spares.tcl flow/scan_enable.tcl flow/scan.tcl flow/place_checks.tcl flow/check_supply.tcl \
                    flow/check_constraints.tcl flow/report_place.tcl
 
 $(BUILD)/hash/synth.sha: FORCE
@@ -56,7 +56,7 @@ $(BUILD)/hash/place.sha: $(BUILD)/hash/floorplan.sha FORCE
 	@{ cat $<; sha256sum $(PLACE_INPUTS); $(call config_section,PLACEMENT); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "placement inputs changed"; fi
 
-CTS_INPUTS   = flow/set_rc.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/scan.tcl flow/report_stage.tcl
+CTS_INPUTS   = flow/set_rc.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/clock_slew.tcl flow/spares.tcl flow/scan.tcl flow/report_stage.tcl
 GRT_INPUTS   = flow/fastroute.tcl flow/post_grt.tcl
 ROUTE_INPUTS =
 FINAL_INPUTS = flow/final_rc.tcl
@@ -73,7 +73,7 @@ $(BUILD)/hash/route.sha: $(BUILD)/hash/grt.sha FORCE
 	@{ cat $<; $(call config_section,DETAILED ROUTE); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "detailed route inputs changed"; fi
 
-$(BUILD)/hash/final.sha: $(BUILD)/hash/band_clear.sha FORCE
+$(BUILD)/hash/final.sha: $(BUILD)/hash/eco_vt.sha FORCE
 	@{ cat $<; sha256sum $(FINAL_INPUTS); $(call config_section,FINISH); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "finishing inputs changed"; fi
 
@@ -128,10 +128,9 @@ $(BUILD)/5_route.odb: $(BUILD)/hash/route.sha | $(BUILD)/5_1_grt.odb
 
 include flow/eco_repair.mk
 include flow/eco_vt.mk
-include flow/band_clear.mk
 
 final: $(BUILD)/6_final.gds
-$(BUILD)/6_final.gds: $(BUILD)/hash/final.sha | $(BUILD)/5_6_band_clear.odb
+$(BUILD)/6_final.gds: $(BUILD)/hash/final.sha | $(BUILD)/5_5_eco_vt.odb
 	$(FLOW) clean_finish
 	$(FLOW) do-finish
 	$(FLOW) do-gds
@@ -162,6 +161,28 @@ tap_spread:
 		CHECK_ODB=$(CURDIR)/$(BUILD)/6_final.odb CHECK_CORNER=slow CHECK_SPEF=$(abspath $(TAP_SPREAD_SPEF_SS))
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/report_tap_spread.tcl RUN_LOG_NAME_STEM=tap_spread_fast \
 		CHECK_ODB=$(CURDIR)/$(BUILD)/6_final.odb CHECK_CORNER=fast CHECK_SPEF=$(abspath $(TAP_SPREAD_SPEF_FF))
+
+# SPARES
+# The spare check on the routed database, and on the placed one before the
+# tree has clocked and protected the spare flops. spare_faults plants faults
+# that the check must catch.
+check_spares: $(BUILD)/6_final.gds
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_spares.py RUN_LOG_NAME_STEM=check_spares \
+		CHECK_ODB=$(CURDIR)/$(BUILD)/6_final.odb
+
+check_spares_placed: $(BUILD)/3_place.odb
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_spares.py RUN_LOG_NAME_STEM=check_spares_placed \
+		CHECK_ODB=$(CURDIR)/$< SPARE_FLOPS_FREE=1
+
+spare_faults: $(BUILD)/6_final.gds
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/tests/cases/make_spare_faults.py RUN_LOG_NAME_STEM=spare_faults \
+		CHECK_ODB=$(CURDIR)/$(BUILD)/6_final.odb
+
+# A supply shape planted beside a band must stop the floorplan's band check.
+band_margin_fault: $(BUILD)/2_floorplan.odb
+	! $(FLOW) run RUN_SCRIPT=$(CURDIR)/tests/cases/band_margin_fault.tcl RUN_LOG_NAME_STEM=band_margin_fault \
+		CHECK_ODB=$(CURDIR)/$<
+	grep -q "FLW-0957" $(BUILD)/logs/band_margin_fault.log
 
 layout_faults: $(BUILD)/3_place.odb
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/tests/cases/make_layout_faults.py RUN_LOG_NAME_STEM=layout_faults \

@@ -627,6 +627,197 @@ The supply stacks from M5 to M8 stay outside the bands, and the global router's 
 A band that would run past the east or west edge of the die is trimmed to it. The outlines so far have no such band, and the bands take a third of the die width.
 The abstract leaves the bands open on M7 for the top.
 
+Spare cells
+-----------
+
+Changes asked for after the netlist freeze are made in metal only, from groups of spare cells left in the logic.
+A group holds what one typical change needs, and groups stand close to every unit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Change
+     - Cells of one group
+   * - A state bit with its next-state logic
+     - the flop, the AO22 as its load mux, the NAND2 or NOR2 for its condition
+   * - A multiplexer into a data bit
+     - the AO22, with an inverter for the inverted select
+   * - A condition inverted, gated or widened
+     - an inverter, the NAND2 (gated) or the NOR2 (widened), with an inverter where the polarity needs one
+   * - A hold or setup fix
+     - the two inverters in series as a buffer, before the capture pin (hold) or halfway along a long net (setup)
+   * - A new constant
+     - the tie high, or the group's tie low
+
+.. list-table:: One group, all LVT
+   :header-rows: 1
+   :widths: 30 14 20 20
+
+   * - Cell
+     - Count
+     - Width (um)
+     - Area (um2)
+   * - ``TIELOx1``
+     - 1
+     - 0.162
+     - 0.044
+   * - ``DFFHQNx1``
+     - 1
+     - 1.080
+     - 0.292
+   * - ``AO22x1``
+     - 1
+     - 0.486
+     - 0.131
+   * - ``NAND2x1``
+     - 1
+     - 0.324
+     - 0.087
+   * - ``NOR2x1``
+     - 1
+     - 0.324
+     - 0.087
+   * - ``INVx2``
+     - 2
+     - 0.432
+     - 0.117
+   * - ``TIEHIx1``
+     - 1
+     - 0.162
+     - 0.044
+   * - Group
+     - 8
+     - 2.970
+     - 0.802
+
+Every cell is in the kit's LVT Liberty and outside the flow's ``DONT_USE`` list.
+The mix holds no buffer, because the tree stage's second scan stitch removes every ``BUF`` cell without a load and stops on a ``dont_touch`` one. The kit's delay cells (``HB*xp67``) are barred.
+
+Grid
+~~~~
+
+The groups stand on a grid of points 21 um apart in x and 12 um apart in y, starting half a pitch inside the core's south-west corner, with every other row shifted by 10.5 um.
+A point is dropped when its group would lie on a macro or its 2 um halo, or within 4 um of 128.52 um.
+That height is the reduced revision's core edge, the last row boundary below the ceded strip less the core margin.
+Rows go on above it in the base, so the 4 um keep the legalizer from pushing a group across.
+Of the 165 points, 79 are left:
+
+::
+
+   groups        79 x 8 cells     = 632 cells, 79 flops
+   area          79 x 0.802 um2   = 63.4 um2, 0.69% of release 1.0's 9,206 um2 of cells
+   utilization   63.4 / 43,394    = +0.15 point on the base, 63.4 / 39,358 = +0.16 point reduced
+
+Every cell of every unit must lie within 30 um (width plus height) of a group's centre, a unit being the top-level module instance that a cell's name begins with.
+On the first spared placement half the cells have a group within 8.9 um, the farthest (in ``g_lane[0]``) lies 24.6 um from one, and a typical cell has three to five groups within the 30 um, so a change of a few bits in one unit still finds its cells nearby.
+
+Insertion and protection
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/spares.tcl`` inserts the groups after global placement, once the scan chains are stitched, so that no spare joins a chain.
+A group's cells stand side by side in the row of its point, centred on it with the tie first, and the detailed placer legalizes them.
+Every cell must end within 4 um (width plus height) of its slot.
+Instances are named ``spare_<column>_<row>_<cell>_<n>``, and the group's tie-low net ``spare_<column>_<row>_low``.
+
+- Every input is on the group's tie low, except the flop's clock, which is on ``clk`` at placement. A register with a tied clock is unclocked, and the constraint check after placement stops on it (FLW-0943). A trial with tied clocks read 79 unclocked register pins.
+- Every output is open, except the tie low's.
+- Gates and ties are ``dont_touch`` from their insertion. Their supplies are connected first, because ``global_connect`` skips ``dont_touch`` cells (ODB-0383).
+- The flops stay free until the tree is built, because the tree builder stops on a ``dont_touch`` flop among its sinks (ODB-0370).
+- Through the tree builder the flops wait on their tie net, and the tree stage then puts each flop's clock on the leaf net of the nearest register under a clock tap, a gate copy's leaf included (``sbt_clock_spares``). A change that needs a free-running clock moves the flop's clock pin to a buffer's leaf. Left on ``clk``, the scattered flops formed small taps of their own: a trial tree had 87 taps against release 1.0's 71, 388 delay cells against 314 and 26.7 um2 more of tree cells.
+- The tree stage ends with ``sbt_protect_spares``, which sets the flops ``dont_touch`` and every spare FIRM.
+
+From then on no stage removes, resizes or moves a spare.
+The legalizer treats FIRM cells as fixed and ODB refuses to move one (ODB-0359), the resizer leaves ``dont_touch`` cells alone, the routed repair and the reduced revision's ECO lock only PLACED cells around their legalization and clear only the ``dont_touch`` that they set, the ECO moves only cells above its new core edge, and fill goes around placed cells.
+A step that moves clock sinks from one net to another must leave a ``dont_touch`` sink where it is, or ODB stops it.
+
+A change takes the nearest group with the cells it needs, sets them PLACED and clears their ``dont_touch``, moves their inputs from the tie net to the logic and routes the changed nets.
+
+``scripts/check_spares.py`` holds a database to this plan, with one line an item and a last line of PASS or FAIL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Item
+     - Rule
+   * - groups
+     - a group at every grid point left, and none elsewhere
+   * - mix
+     - each group of exactly the cells above, none barred, no other cell under the prefix
+   * - position
+     - every cell within 4 um of its slot
+   * - macros
+     - no spare on a macro or its halo
+   * - strip
+     - no spare above 128.52 um
+   * - reach
+     - every cell of every unit within 30 um of a group's centre, one line a unit
+   * - ties
+     - every input but the flop's clock on the group's tie low, which only the group's tie drives and only the group loads
+   * - clocks
+     - every spare flop's clock traced back through buffers and clock gates to ``clk``
+   * - outputs
+     - every output open, but the tie low's
+   * - dont_touch
+     - gates and ties ``dont_touch``, and after the tree the flops too and every spare FIRM
+   * - unchanged
+     - given the base, every spare of the reduced revision with the base's master, place, orientation, status and nets
+
+Room for late cells
+~~~~~~~~~~~~~~~~~~~
+
+The outline is fixed, so the spares share the room under the utilization limits with the other cells that release 1.1 adds after placement.
+The reduced revision sets the room, since every cell added to the base is in it too and its core is smaller:
+
+::
+
+   base      (9,206 + 188 + 11,964) / 43,394 = 49.22%, 50% at 21,697 um2: room 339 um2
+   reduced   (9,219 + 177 + 11,964) / 39,358 = 54.27%, 55% at 21,647 um2: room 287 um2
+   ratio     43,394 / 39,358 = 1.10, so a point on the base is 1.1 points on the reduced revision
+
+.. list-table:: Area budget of the reduced revision
+   :header-rows: 1
+   :widths: 44 26 15 15
+
+   * - Share
+     - Cells
+     - Area (um2)
+     - Points
+   * - Spares
+     - 79 groups of 8
+     - 63.4
+     - 0.16
+   * - Hold cells for 6 ps of hold at every corner
+     - 100 ``BUFx2``
+     - 7.3
+     - 0.02
+   * - Delay cells of the tap balance after the last route
+     - 110 ``BUFx2``
+     - 8.0
+     - 0.02
+   * - Left
+     -
+     - 208.3
+     - 0.53
+   * - Total
+     -
+     - 287.0
+     - 0.73
+
+The spare flops add a clock pin each to existing leaves, whose drivers the tree stage's slew repair resizes where needed, so the budget holds no tree share of its own.
+
+The hold share comes from release 1.0's routed database before its routed repair, at FF on the flow's extraction.
+A rebuild of release 1.0 holds 2,108 hold buffers from the global-route repair (15 ps margin) and 57 from the routed repair, which took the 43 endpoints under its 10 ps margin, and sign-off of release 1.0 read 4.55 ps.
+Raising that margin by 2 ps, to reach 6 ps at sign-off with half a picosecond to spare, takes the 40 endpoints between 10 and 12 ps as well, about 53 buffers at the same rate.
+On the routed database after that repair, 4 endpoints lie under 6 ps at FF and 8 under 7 ps, so the estimate errs high.
+We allow 100, which also covers the few register port inputs of the reduced revision that its threshold swap cannot lift to 6 ps.
+
+The delay share follows from run7's routed tap spread (*Tap spread on the routed databases*, Run7): 44 of the 71 taps lie more than 20 ps before the latest at SS and the spread is 47.3 ps, so with one ``BUFx2`` a 16 ps step a tap needs at most two, 88 cells on the base.
+The reduced revision's taps stay within 2 ps of the base's, and we allow 22 cells for its own balance.
+
+With every share spent, the base reads 49.22% + 78.7 / 43,394 = 49.40% and the reduced revision 54.27% + 78.7 / 39,358 = 54.47%, inside 49% +/- 1 and 54% +/- 1.
+
 Port budgets inside the block
 =============================
 

@@ -24,7 +24,7 @@ STRIP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SRAM_DIR=$(abspath $(SRAM_DIR)) \
 	STRIP_BASE_ODB=$(CURDIR)/$(STRIP_BASE)/6_final.odb
 
-.PHONY: strip strip_bumps strip_check strip_pins strip_moves strip_layout strip_bumps_current strip_faults strip_signoff
+.PHONY: strip strip_bumps strip_check strip_pins strip_moves strip_layout strip_spares strip_spare_faults strip_bumps_current strip_faults strip_signoff
 
 strip: $(STRIP_BUILD)/6_final.gds
 
@@ -124,7 +124,7 @@ strip_bumps_current: $(STRIP_BUILD)/6_final.gds
 # Run with make -k to see every item when one fails.
 STRIP_UTIL_TARGET ?= 54
 
-strip_check: strip_pins strip_moves strip_layout strip_bumps_current
+strip_check: strip_pins strip_moves strip_layout strip_spares strip_bumps_current
 
 strip_pins: $(STRIP_BUILD)/6_final.gds
 	$(OPENROAD) -python -no_splash -exit scripts/compare_pins.py $(STRIP_BASE)/6_final.odb $(STRIP_BUILD)/6_final.odb
@@ -135,6 +135,15 @@ strip_moves: $(STRIP_BUILD)/6_final.gds
 strip_layout: $(STRIP_BUILD)/6_final.gds
 	$(STRIP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_layout.py RUN_LOG_NAME_STEM=check_layout \
 		CHECK_ODB=$(CURDIR)/$(STRIP_BUILD)/6_final.odb UTIL_TARGET=$(STRIP_UTIL_TARGET) UTIL_TOLERANCE=1
+
+# Every spare of the base must stand unchanged in the reduced revision.
+strip_spares: $(STRIP_BUILD)/6_final.gds
+	$(STRIP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_spares.py RUN_LOG_NAME_STEM=check_spares \
+		CHECK_ODB=$(CURDIR)/$(STRIP_BUILD)/6_final.odb BASE_ODB=$(CURDIR)/$(STRIP_BASE)/6_final.odb
+
+strip_spare_faults: $(STRIP_BUILD)/6_final.gds
+	$(STRIP_FLOW) run RUN_SCRIPT=$(CURDIR)/tests/cases/make_spare_faults.py RUN_LOG_NAME_STEM=spare_faults \
+		CHECK_ODB=$(CURDIR)/$(STRIP_BUILD)/6_final.odb
 
 strip_faults: $(STRIP_BUILD)/6_final.gds
 	$(STRIP_FLOW) run RUN_SCRIPT=$(CURDIR)/tests/cases/make_strip_faults.py RUN_LOG_NAME_STEM=strip_faults \

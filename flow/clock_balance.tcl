@@ -56,10 +56,28 @@ proc sbt_tap_arrivals {} {
   return $found
 }
 
+# CLOCK SLEW
+# Drivers are resized or split ahead of the balance, so that the routed
+# repair can leave the clock nets to the tree. A second pass takes up nets
+# that the larger loads of the first pushed over.
+source [file join [file dirname [info script]] clock_slew.tcl]
+sbt_route_clocks
+sbt_clock_slew_report routed
+foreach pass {1 2} {
+  lassign [sbt_clock_slew_resize] resized over
+  global_route -start_incremental
+  set split [sbt_clock_slew_split $over]
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  utl::info FLW 970 "clock slew pass $pass: $resized drivers resized, $split nets split"
+}
+if {[sbt_clock_slew_report repaired] > 0} {
+  utl::warn FLW 971 "clock nets stay over $::env(CLOCK_SLEW_LIMIT) ps after the slew repair"
+}
+
 set step $::env(CLOCK_DELAY_STEP)
 set added [dict create]
 set inserted 0
-sbt_route_clocks
 for {set round 0} {1} {incr round} {
   set arrivals [sbt_tap_arrivals]
   set means [lmap entry $arrivals {lindex $entry 1}]

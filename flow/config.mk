@@ -69,7 +69,7 @@ export MACRO_PLACE_HALO    = $(FP_MACRO_HALO) $(FP_MACRO_HALO)
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/post_floorplan.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL        = $(FLOW_DIR)/check_supply.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/post_pdn.tcl
 export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
 
 # PLACEMENT
@@ -121,6 +121,12 @@ export CLOCK_DELAY_CELL      = BUFx2_ASAP7_75t_L
 export CLOCK_DELAY_STEP      = 16
 export CLOCK_TAP_TOLERANCE   = 20
 export CLOCK_BALANCE_ROUNDS  = 4
+# Clock drivers are resized for slew in the tree stage, on the clock nets'
+# global route; see clock_slew.tcl for the limit.
+export CLOCK_SLEW_LIMIT      = 55
+export CLOCK_SLEW_BUFFERS    = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+                               BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CLOCK_SLEW_GATES      = ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
 export PRE_CTS_TCL           = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL          = $(FLOW_DIR)/post_cts.tcl
 # Repair waits for the global route, whose parasitics include the data

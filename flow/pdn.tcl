@@ -1,5 +1,26 @@
 source $::env(FLOORPLAN_PLAN)/plan.tcl
 
+# BAND MARGINS
+# pdngen drops a via only where it meets an obstruction, so a stack could
+# stand a few tens of nanometres beside a band, where the top's bus needs
+# the wide-metal spacing on the band's outer tracks. Each band obstruction
+# is widened by an M7 track pitch on both sides while the grid is built, as
+# the abstract opens it, and flow/post_pdn.tcl puts the bands back.
+set block [ord::get_db_block]
+set m7 [[ord::get_db_tech] findLayer M7]
+set band_margin [$m7 getPitch]
+foreach obstruction [$block getObstructions] {
+  if {[[$obstruction getBBox] getTechLayer] eq $m7} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+set die [$block getDieArea]
+foreach band $::plan_bands {
+  lassign $band x1 x2
+  odb::dbObstruction_create $block $m7 [expr {[ord::microns_to_dbu $x1] - $band_margin}] [$die yMin] \
+    [expr {[ord::microns_to_dbu $x2] + $band_margin}] [$die yMax]
+}
+
 # GLOBAL CONNECTIONS
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -56,7 +77,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # stacks straight to the M8 mesh. With the stacks in the macro grid, pdngen
 # ends the core M6 straps at the macro halos, so M6 over the macros is left
 # to signals. Straps under an M7 band get no stack, because the bands are M7
-# obstructions.
+# obstructions, widened here by their margins.
 define_pdn_grid -name macro -voltage_domains CORE -macro \
   -cells {fakeram_256x64 sram_128x64_1r1w} -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid macro -layer M5 -width 0.120 -spacing 0.072 -pitch 2.88 -offset 1.0

@@ -117,6 +117,10 @@ dict for {inst_name pins} $pins_of {
 global_connect
 detailed_placement
 
+# SPARE FLOPS ON THE TREE
+source [file join [file dirname [info script]] spares.tcl]
+sbt_clock_spares
+
 # BALANCE ON ROUTED CLOCK NETS
 source [file join [file dirname [info script]] clock_balance.tcl]
 
@@ -131,6 +135,10 @@ utl::info FLW 957 "scan chains stitched again by branch, [scan_remove_dead_buffe
 global_connect
 detailed_placement
 check_placement -verbose
+
+# SPARES
+# The spare flops stayed free for the tree builder and are held from here.
+sbt_protect_spares
 
 # The budgets take the mean arrival of the clock nets routed alone. The
 # scan enable and test mode are left free, as at placement, so that shift

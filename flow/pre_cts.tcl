@@ -87,6 +87,23 @@ foreach gate $gates {
 }
 utl::info FLW 960 "[llength $gates] clock gates, $copies copies added by their registers"
 
+# SPARE FLOPS
+# The spare flops wait on their group's tie net through the tree builder,
+# since scattered over the logic they formed taps of a few pins of their
+# own on a trial (88 taps against 71) and doubled the balance's delay
+# cells. post_cts.tcl puts them on the leaf of the nearest register.
+source [file join [file dirname [info script]] spares.tcl]
+set parked 0
+foreach inst [sbt_spares] {
+  if {[[$inst getMaster] isSequential]} {
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [[$inst findITerm D] getNet]
+    incr parked
+  }
+}
+utl::info FLW 989 "$parked spare flops parked on their tie nets for the tree builder"
+
 # TAPS
 # The clock pins left on clk (ungated registers and the gates) are cut into
 # groups of at most CLOCK_TAP_SINKS within CLOCK_TAP_SPAN um (width plus

@@ -10,3 +10,4 @@ foreach flops $chains {
   incr chain
 }
 estimate_parasitics -placement
+source [file join [file dirname [info script]] spares.tcl]

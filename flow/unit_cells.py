@@ -8,6 +8,7 @@ from openroad import Design, Tech
 # placement adds have no path and are counted by their origin.
 ADDED = [
     (re.compile(r"^(TAP|PHY_EDGE)"), "taps"),
+    (re.compile(r"^spare_"), "spares"),
     (re.compile(r"^(input|output)\d+$"), "port buffers"),
     (re.compile(r"^(place|rebuffer|split|wire|clone|gate|max_cap|max_length|load_slew)\w*\d+$"),
      "repair buffers"),

@@ -230,9 +230,12 @@ def next_stops(net):
     return stops
 
 
+# Spare flops (flow/spares.tcl) are on no chain, and check_spares.py covers them.
+SPARE_PREFIX = "spare_"
 scan_flops = {inst.getName() for inst in insts if inst.getMaster().getName().startswith("SDFH")}
 plain_flops = [inst.getName() for inst in insts
-               if re.match(r"DFFH", inst.getMaster().getName()) and not scan_exclude.search(inst.getName())]
+               if re.match(r"DFFH", inst.getMaster().getName()) and not scan_exclude.search(inst.getName())
+               and not inst.getName().startswith(SPARE_PREFIX)]
 cleared_flops = [inst.getName() for inst in insts
                  if re.match(r"DFFASR", inst.getMaster().getName()) and not scan_exclude.search(inst.getName())]
 on_chain = set()

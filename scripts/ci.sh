@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # The project's test command: model tests, four-state check, sign-off of the
 # function, the flow through placement with its own checks, and the early
-# sign-off run and floorplan check on the placed database.
+# sign-off run, floorplan check and spare check on the placed database.
 cd "$(dirname "$0")/.."
 cores=${NUM_CORES:-8}
 logs=build/ci
@@ -85,10 +85,11 @@ wait "$flow"
 # CHECKS ON THE PLACED DATABASE
 if [[ $(cat "$logs/place.result") == passed* ]]; then
   step floorplan make check NUM_CORES="$cores"
+  step spares make check_spares_placed NUM_CORES="$cores"
 fi
 wait "$early"
 
-for name in model xcheck function place early floorplan; do
+for name in model xcheck function place early floorplan spares; do
   show "$name"
 done
 echo

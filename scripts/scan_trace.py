@@ -21,6 +21,7 @@ BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
 CLOCK_GATE = re.compile(r"^ICG")
+SPARE = re.compile(r"^spare_")                 # flow/spares.tcl's cells, on no chain
 PATTERN_MARGIN = 64
 
 
@@ -377,7 +378,8 @@ def trace(netlist, graph, chains):
         expected = expected_clock(chain, chains)
         if result["error"] is None and clocks != [expected]:
             result["error"] = f"clocked by {', '.join(clocks)}, not {expected}"
-    scan_flops = sorted(name for name, instance in netlist.instances.items() if SCAN_FLOP.match(instance["cell"]))
+    scan_flops = sorted(name for name, instance in netlist.instances.items()
+                        if SCAN_FLOP.match(instance["cell"]) and not SPARE.match(name))
     unchained = [{"flop": name, "clock": graph.clock_port(name)} for name in scan_flops if name not in on_chain]
     return results, unchained
 

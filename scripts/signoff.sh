@@ -24,9 +24,9 @@ step() {
   fi
 }
 
-# The feed points that sign-off reads must be those of this layout. The
-# band clearance writes some supply wires anew, so the layout lists the same
-# points in another order, and both files are compared sorted.
+# The feed points that sign-off reads must be those of this layout. Both
+# files are compared sorted, since the order of the layout's supply wires
+# is not the committed file's.
 bumps_current() {
   openroad -python -no_splash -exit flow/bumps.py build/sbt_engine/6_final.odb build/bumps.toml &&
     sort signoff/sbt_engine.bumps.toml > build/bumps.committed.sorted &&
@@ -49,6 +49,7 @@ step bumps bumps_current
 # shellcheck disable=SC2086
 step signoff signoff run signoff/sbt_engine.toml -j "$half" --out build/signoff $flags
 step layout make check_layout NUM_CORES="$half"
+step spares make check_spares NUM_CORES="$half"
 step clock_slew make check_clock_slew NUM_CORES="$half"
 step scan_shift make scan_shift NUM_CORES="$half"
 step xcheck scripts/xcheck.sh build/xcheck
