@@ -45,7 +45,7 @@ The views are build outputs and are not committed. Their generators are in ``flo
      - Extracted by us, one session for each corner, with the kit's extraction rules and the platform's via resistances.
    * - Constraints
      - ``REVISION_func.sdc``, ``REVISION_shift.sdc``
-     - The mode files of ``constraints/`` with the shared constraints written in, so that each stands alone.
+     - The mode files of ``constraints/`` with the shared constraints written in and each clock's reference pin named, so that each stands alone.
    * - Pin plan
      - ``REVISION_pins.csv``
      - Name, direction, side, layer, centre and size of every signal pin.
@@ -56,7 +56,79 @@ The views are build outputs and are not committed. Their generators are in ``flo
 The kit has one set of extraction rules, so the three SPEF files are equal and the corners differ only in their cell libraries.
 For both revisions of run7 our SPEF equals sign-off's apart from the hierarchy divider and the date, as it did in run6.
 The timing models are written from the functional SDC with every ``set_driving_cell`` left out by ``flow/views/flatten_sdc.py``, because ``write_timing_model`` counts a port's driving cell into every arc (on run4, a TT model written from the full SDC had every clock insertion and clock-to-output 14 to 15 ps later).
-The mode SDCs measure the mean clock arrival with the procedures of ``/opt/signoff/sdc.tcl``, installed with sign-off, so a top that reads them needs that file or the arrival figures below.
+
+Constraints of the views
+------------------------
+
+Our own constraints count every port budget from the mean clock arrival at the registers.
+They take it from ``at_mean_arrival`` of the sign-off installation, which returns the clock pin of the register nearest that mean as a ``-reference_pin``.
+The views' SDCs name that pin literally, so a top reads them with the block's netlist and the kit's Liberty alone, without the sign-off installation.
+A delay figure in place of the pin would hold at one corner only. With the SS mean of ``clk_csr`` (156 ps in run8) the FF input delays of ``csr_*`` would sit 62 ps late (FF mean 94 ps), which hides the thin FF hold at those inputs.
+
+``make views`` reads each mode SDC once on the routed database, with the views' SPEF and the SS, TT and FF libraries loaded together (``flow/views/reference_pins.tcl``).
+The procedure then picks the register nearest the mean at all three corners at once, and ``flow/views/flatten_sdc.py`` writes its pin into every ``set_input_delay`` and ``set_output_delay`` of that clock, for example ``-reference_pin [get_pins {u_csr_port.op_addr[7]$_DFFE_PP_/CLK}]``.
+The second line of each SDC names the database and its sha256.
+The SDC rule depends on the views' source stamp, which holds the database's sha256, and on the SPEF files, so views made from another database are resolved again.
+The views' SDCs also propagate every clock without condition, because they come from the routed database.
+
+On the rebuild of release 1.0 (``make final`` from a clean clone of ``e2fc422``), the base's SDCs name these pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 44 30
+
+   * - Mode
+     - Clock
+     - Reference pin
+     - Mean arrival at SS, TT, FF (ps)
+   * - ``func``
+     - ``clk``
+     - ``u_merge/g_lane[1].u_fifo/g_slot[3].stored[95]$_DFF_P_/CLK``
+     - 363.7, 275.4, 225.9
+   * - ``func``
+     - ``clk_csr``
+     - ``u_csr_port.op_addr[7]$_DFFE_PP_/CLK``
+     - 156.2, 116.3, 93.9
+   * - ``shift``
+     - ``clk``
+     - ``u_front/ch_price_q[24]$_DFF_P_/CLK``
+     - 360.2, 272.3, 222.5
+   * - ``shift``
+     - ``clk_csr``
+     - ``u_csr_port.op_addr[7]$_DFFE_PP_/CLK``
+     - 156.2, 116.3, 93.9
+
+We read the functional view SDC in a bare ``sta`` session with the views' netlist and SPEF, the kit's Liberty of one corner and both SRAM views, with the sign-off installation hidden from the session.
+It read without a warning or error.
+Its figures for the register port input ``csr_addr[9]`` into ``u_csr_port.addr_q[9]`` lie within 0.33 ps of an OpenROAD session that reads ``constraints/func.sdc`` on the same database and SPEF, one corner a session in both:
+
+.. list-table:: Slack in ps of ``csr_addr[9]``, rebuild of release 1.0
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - Corner
+     - Check
+     - View SDC, bare ``sta``
+     - ``constraints/func.sdc``, OpenROAD
+   * - SS
+     - setup
+     - 9,861.487
+     - 9,861.160
+   * - SS
+     - hold
+     - 22.791
+     - 22.559
+   * - FF
+     - setup
+     - 9,914.419
+     - 9,914.486
+   * - FF
+     - hold
+     - 4.831
+     - 4.551
+
+The small difference comes from the pin. With one corner loaded, the procedure picks the register nearest that corner's mean (``u_csr_port.wdata_q[6]`` at SS, ``u_csr_port.wdata_q[7]`` at FF), as sign-off does, while the views carry one pin for all three corners.
+``csr_wdata[38]`` reads the same way (hold 17.800 against 17.569 ps at SS, 5.979 against 5.699 ps at FF).
 
 Check of the views
 ------------------
@@ -79,6 +151,10 @@ Each revision's views end with ``scripts/check_views.py``, which reads them agai
      - The abstract gives VDD and VSS on M8 and M9, and every feed point lies on an M9 pin of its own net.
    * - corners
      - Each timing model carries its corner's voltage and temperature as the kit's Liberty gives them, and at every clocked output and clock the FF figure is below the TT figure and that below the SS figure.
+   * - sdc commands
+     - Every command of both mode SDCs, in brackets and loop bodies too, is an SDC command or one of the Tcl commands ``set``, ``expr``, ``list``, ``lappend``, ``lindex``, ``llength``, ``concat``, ``format``, ``for``, ``foreach``, ``if`` and ``incr``. ``source``, ``read_sdc``, ``include``, ``package`` and any other command fail.
+   * - reference pins
+     - Each mode SDC names the database that its pins come from with the sha256 of the views' source database, names at least one reference pin, and gives every reference pin as a literal ``get_pins``. Each pin is a register clock pin of the views' netlist as a bare ``sta`` session with the kit's TT Liberty finds it.
 
 On run8 the check passes every item on both revisions:
 
@@ -94,9 +170,21 @@ The reduced revision reads the same over its 130.680 um, with 315 feed points of
 On run7 ``abstract.py`` wrote no abstract, since 28 VSS stacks of the macro grid stood on the M7 track just outside four bands, which the abstract opens (run record *Supply stacks beside the M7 bands*).
 The band clearance after the threshold swap now takes them out of the routed database.
 
-``make view_faults`` plants one fault in each of seven copies of the views and requires each to fail its own item alone: the band covered as ``write_abstract_lef -bloat_occupied_layers`` covers it, the obstruction brought to the band edges, a pin left out of the abstract, of the TT model and of the pin plan, a feed point moved off its strap, and the SS model under the FF name and conditions.
-On run8 (``make view_faults VIEWS_DESIGN=REVISION VIEWS_SOURCE=FOLDER VIEWS_THREADS=2``, for each revision) every fault failed its own item alone, and ``abstract.py`` stopped on a wire planted in a band.
+On the base of the rebuild of release 1.0 the first five items read as on run8, and the two items of the SDCs pass:
+
+::
+
+   PASS  sdc commands     262 commands of the func and shift SDCs, all SDC and plain Tcl, reading no file
+   PASS  reference pins   3 register clock pins of the netlist (u_csr_port.op_addr[7]$_DFFE_PP_/CLK u_front/ch_price_q[24]$_DFF_P_/CLK u_merge/g_lane[1].u_fifo/g_slot[3].stored[95]$_DFF_P_/CLK), resolved from 6_final.odb (sha256 dcf36fe71265)
+   check_views: PASS, sbt_engine
+
+The SDCs that release 1.0 wrote fail both items on the same views: they source the sign-off procedures, call ``info`` and ``at_mean_arrival``, and name neither a reference pin nor a database.
+
+``make view_faults`` plants one fault in each of thirteen copies of the views and requires each to fail its own item alone: the band covered as ``write_abstract_lef -bloat_occupied_layers`` covers it, the obstruction brought to the band edges, a pin left out of the abstract, of the TT model and of the pin plan, a feed point moved off its strap, the SS model under the FF name and conditions, a ``source`` of the sign-off procedures, a ``read_sdc`` of a path, a ``package require`` and a call of ``mean_clock_arrival`` in a mode SDC, a reference pin renamed to a register that the netlist does not hold, and another database's sha256 in a mode SDC.
+On run8 (``make view_faults VIEWS_DESIGN=REVISION VIEWS_SOURCE=FOLDER VIEWS_THREADS=2``, for each revision) each of the first seven faults failed its own item alone, and ``abstract.py`` stopped on a wire planted in a band.
+On the base of the rebuild of release 1.0 all thirteen did, and ``abstract.py`` stopped again.
 ``abstract.py`` itself stops when an opening of the abstract would hide a shape of the block on that layer.
+The reduced revision's views have not been made since the SDCs name their pins, because the rebuild stopped at the base's GDS.
 
 Outline
 =======
@@ -582,7 +670,7 @@ What the views rest on
 - The base's ``signoff run --release`` on run8's database ends ``SIGNOFF PASS sbt_engine: 28 passed``, with the record of run7 held in every figure. Its DRC deck ran on a sample of the die's windows, as on every run.
 - The reduced revision's ``signoff run --release`` in run8's make passed every check but the record of run6's figures. After ``signoff run --record`` on the same database it ends ``SIGNOFF PASS sbt_engine_strip: 30 passed``. Its worst hold is +1.75 ps at FF on ``csr_wdata[38]`` into ``u_csr_port.wdata_q[38]``, in ``func`` and ``shift``, the path that missed by 1.5 ps in run7.
 - In run8's ``make signoff`` the project's ``check_layout.py`` passes on the base, the M7 band share included, and so do its scan shift, clock slew and four-state checks. ``make strip_check`` passes on the reduced revision (pins, moved cells, layout and bumps).
-- The views of run8 pass their check on both revisions, and ``make view_faults`` catches its seven faults on both (see Check of the views).
+- The views of run8 pass their check on both revisions, and ``make view_faults`` caught its seven faults of then on both (see Check of the views). Their SDCs still source the sign-off installation's procedures; the views made on main name the reference pins literally, and so far only the base's were made that way, from the rebuild of release 1.0.
 - Both SRAMs have only a typical view, and the same view serves every corner. Every figure of the models that involves an SRAM path is an estimate, at SS and FF most of all, and the models carry no 10% macro derate.
 - ``write_timing_model`` leaves out derates, uncertainty and port loads, so the top applies its own 5% OCV and uncertainty to the models.
 - The block's least hold slack at FF is at register-port inputs: 4.6 ps on ``csr_addr[9]`` in the base and 1.75 ps on ``csr_wdata[38]`` in the reduced revision, against an input that changes at the block's mean clock arrival. No flat timing of the block inside a top has been run here. The top's own wire to these pins and its clock at the block's pin can take a few picoseconds from these figures, so the top checks hold on these ports flat, with the block's netlist and FF SPEF, and adds delay on its side where a port reads below zero.

@@ -1,8 +1,12 @@
 import csv
 import gzip
+import hashlib
 import os
 import re
+import shutil
+import subprocess
 import sys
+import tempfile
 
 from openroad import Design, Tech
 
@@ -299,6 +303,235 @@ check("corners", not faults, "; ".join(faults) if faults else
       f"{compared} clocked outputs and clocks with FF below TT below SS at 5 fF; "
       + ", ".join(f"{corner} {models[corner]['nom_voltage']} V {models[corner]['nom_temperature']:g} C"
                   for corner in CORNERS))
+
+# SDC COMMANDS
+# A top reads the mode SDCs with nothing of ours beside them, so each may use
+# only SDC commands and the Tcl that sets variables and runs loops. Reading a
+# file, the sign-off procedures among them, fails.
+SDC_COMMANDS = set("""
+    all_clocks all_inputs all_outputs all_registers create_clock create_generated_clock create_voltage_area
+    current_design current_instance get_cells get_clocks get_lib_cells get_lib_pins get_libs get_nets get_pins
+    get_ports group_path set_case_analysis set_clock_gating_check set_clock_groups set_clock_latency
+    set_clock_sense set_clock_transition set_clock_uncertainty set_data_check set_disable_timing set_drive
+    set_driving_cell set_false_path set_fanout_load set_hierarchy_separator set_ideal_latency set_ideal_network
+    set_ideal_transition set_input_delay set_input_transition set_level_shifter_strategy
+    set_level_shifter_threshold set_load set_logic_dc set_logic_one set_logic_zero set_max_area
+    set_max_capacitance set_max_delay set_max_dynamic_power set_max_fanout set_max_leakage_power
+    set_max_time_borrow set_max_transition set_min_capacitance set_min_delay set_min_pulse_width
+    set_multicycle_path set_operating_conditions set_output_delay set_port_fanout_number set_propagated_clock
+    set_resistance set_sense set_timing_derate set_units set_voltage set_wire_load_min_block_size
+    set_wire_load_mode set_wire_load_model set_wire_load_selection_group
+    set expr list lappend lindex llength concat format for foreach if incr
+""".split())
+FILE_COMMANDS = {"source", "read_sdc", "include", "package", "load", "open", "exec", "file", "glob"}
+
+
+def matching(text, start, opening, closing):
+    depth = 0
+    position = start
+    while position < len(text):
+        char = text[position]
+        if char == "\\":
+            position += 2
+            continue
+        if char == opening:
+            depth += 1
+        elif char == closing:
+            depth -= 1
+            if depth == 0:
+                return position
+        position += 1
+    raise ValueError(f"unbalanced {opening} at {text[start:start + 40]!r}")
+
+
+# Commands as lists of words, split as Tcl splits them: braces and brackets
+# keep their contents, and a comment runs to the end of its line.
+def tcl_commands(script):
+    commands = []
+    words = []
+    word = None
+    position = 0
+    while position < len(script):
+        char = script[position]
+        if word is None:
+            if char in " \t" or script[position:position + 2] == "\\\n":
+                position += 1 if char in " \t" else 2
+                continue
+            if char in "\n;":
+                if words:
+                    commands.append(words)
+                    words = []
+                position += 1
+                continue
+            if char == "#" and not words:
+                while position < len(script) and script[position] != "\n":
+                    position += 2 if script[position] == "\\" else 1
+                continue
+            if char == "{":
+                end = matching(script, position, "{", "}")
+                words.append(script[position:end + 1])
+                position = end + 1
+                continue
+            if char == '"':
+                end = position + 1
+                while end < len(script) and script[end] != '"':
+                    if script[end] == "\\":
+                        end += 1
+                    elif script[end] == "[":
+                        end = matching(script, end, "[", "]")
+                    end += 1
+                words.append(script[position:end + 1])
+                position = end + 1
+                continue
+            word = ""
+        if char in " \t\n;":
+            words.append(word)
+            word = None
+        elif char == "[":
+            end = matching(script, position, "[", "]")
+            word += script[position:end + 1]
+            position = end + 1
+        elif char == "\\":
+            word += script[position:position + 2]
+            position += 2
+        else:
+            word += char
+            position += 1
+    if word is not None:
+        words.append(word)
+    if words:
+        commands.append(words)
+    return commands
+
+
+def substitutions(word):
+    found = []
+    position = 0
+    while position < len(word):
+        if word[position] == "\\":
+            position += 2
+            continue
+        if word[position] == "[":
+            end = matching(word, position, "[", "]")
+            found.append(word[position + 1:end])
+            position = end
+        position += 1
+    return found
+
+
+# Every command of a script, those in brackets and in loop and if bodies too.
+def walk(script):
+    found = []
+    for words in tcl_commands(script):
+        found.append(words)
+        name = words[0]
+        bodies = {"for": [1, 3, 4], "foreach": [len(words) - 1], "while": [2]}.get(name, [])
+        if name == "if":
+            bodies = [index for index in range(2, len(words))
+                      if words[index - 1] not in ("if", "elseif") and words[index] not in ("then", "else", "elseif")]
+        for index, word in enumerate(words[1:], 1):
+            if word.startswith("{") and index in bodies:
+                found.extend(walk(word[1:-1]))
+            elif word.startswith("{") and name not in ("for", "while", "expr", "if"):
+                continue
+            else:
+                for inner in substitutions(word[1:-1] if word.startswith("{") else word):
+                    found.extend(walk(inner))
+    return found
+
+
+faults = []
+sdc_commands = {}
+counted = 0
+for mode in ("func", "shift"):
+    try:
+        with open(paths[f"{mode} sdc"]) as source:
+            sdc_commands[mode] = walk(source.read())
+    except ValueError as error:
+        faults.append(f"{mode} SDC unreadable: {error}")
+        continue
+    counted += len(sdc_commands[mode])
+    for words in sdc_commands[mode]:
+        name = words[0]
+        if name in FILE_COMMANDS:
+            faults.append(f"{mode} SDC reads a file outside the views: {' '.join(words)[:80]}")
+        elif name not in SDC_COMMANDS:
+            faults.append(f"{mode} SDC calls {name}, which is neither an SDC command nor plain Tcl")
+check("sdc commands", not faults, "; ".join(faults[:4]) if faults else
+      f"{counted} commands of the func and shift SDCs, all SDC and plain Tcl, reading no file")
+
+# REFERENCE PINS
+# Each delay counts from a register's clock pin that the SDC names literally.
+# The pin must be a register clock pin of the views' own netlist, as a bare
+# sta session finds it, and the SDC must name the database that the views
+# come from.
+faults = []
+digest = hashlib.sha256()
+with open(odb_path, "rb") as source:
+    for chunk in iter(lambda: source.read(1 << 20), b""):
+        digest.update(chunk)
+reference_pins = set()
+for mode, commands in sdc_commands.items():
+    with open(paths[f"{mode} sdc"]) as source:
+        header = source.read(2000)
+    match = re.search(r"^# Reference pins resolved from (\S+) \(sha256 ([0-9a-f]{64})\)", header, re.M)
+    if not match:
+        faults.append(f"{mode} SDC names no database that its reference pins come from")
+    elif match.group(2) != digest.hexdigest():
+        faults.append(f"{mode} SDC was resolved from {match.group(1)} (sha256 {match.group(2)[:12]}), "
+                      f"not from {os.path.basename(odb_path)} (sha256 {digest.hexdigest()[:12]})")
+    named = 0
+    for words in commands:
+        for index, word in enumerate(words[:-1]):
+            if word != "-reference_pin":
+                continue
+            literal = re.match(r"^\[get_pins\s+(?:\{([^{}]+)\}|([^\s\[\]{}$]+))\]$", words[index + 1])
+            if not literal:
+                faults.append(f"{mode} SDC: reference pin {words[index + 1]} is not a literal get_pins")
+                continue
+            reference_pins.add(literal.group(1) or literal.group(2))
+            named += 1
+    if not named:
+        faults.append(f"{mode} SDC names no reference pin")
+kit_libs = os.environ.get("TC_NLDM_LIB_FILES", "").split() + os.environ.get("MACRO_LIBS", "").split()
+sta = shutil.which("sta")
+if not sta or not os.environ.get("TC_NLDM_LIB_FILES"):
+    faults.append("sta or TC_NLDM_LIB_FILES is missing, so the reference pins can't be looked up")
+elif reference_pins:
+    with tempfile.TemporaryDirectory() as folder:
+        names_file = os.path.join(folder, "names.txt")
+        script_file = os.path.join(folder, "pins.tcl")
+        with open(names_file, "w") as out:
+            out.write("\n".join(sorted(reference_pins)) + "\n")
+        with open(script_file, "w") as out:
+            out.write(f"foreach lib {{{' '.join(kit_libs)}}} {{ read_liberty $lib }}\n"
+                      f"read_verilog {{{paths['netlist']}}}\n"
+                      f"link_design {block.getName()}\n"
+                      f"set names [split [string trim [read [open {{{names_file}}}]]] \\n]\n"
+                      "foreach name $names {\n"
+                      "  set pins [get_pins -quiet $name]\n"
+                      "  if {[llength $pins] != 1} { puts \"reference_pin none $name\"; continue }\n"
+                      "  puts \"reference_pin [get_property $pins is_register_clock] $name\"\n"
+                      "}\n"
+                      "puts reference_pins_done\n")
+        result = subprocess.run([sta, "-no_splash", "-exit", script_file], capture_output=True, text=True)
+    found = {}
+    for line in result.stdout.splitlines():
+        if line.startswith("reference_pin "):
+            kind, name = line.split(" ", 2)[1:]
+            found[name] = kind
+    if "reference_pins_done" not in result.stdout:
+        faults.append(f"sta stopped (exit {result.returncode}) before it looked up the reference pins: "
+                      + " ".join((result.stderr or result.stdout).split()[-12:]))
+    else:
+        for name in sorted(reference_pins):
+            if found.get(name) == "none":
+                faults.append(f"{name} is not a pin of the netlist")
+            elif found.get(name) != "1":
+                faults.append(f"{name} is not a register clock pin of the netlist")
+check("reference pins", not faults, "; ".join(faults[:4]) if faults else
+      f"{len(reference_pins)} register clock pins of the netlist ({' '.join(sorted(reference_pins))}), "
+      f"resolved from {os.path.basename(odb_path)} (sha256 {digest.hexdigest()[:12]})")
 
 if failures:
     print("check_views: FAIL (" + ", ".join(failures) + ")")

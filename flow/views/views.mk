@@ -56,7 +56,7 @@ $(VIEWS_PREFIX).gds: $(VIEWS_STAMP)
 
 $(VIEWS_PREFIX).lef: $(VIEWS_STAMP) flow/views/abstract.py
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views/abstract.py RUN_LOG_NAME_STEM=abstract \
-		VIEWS_ODB=$(CURDIR)/$(VIEWS_ODB) VIEWS_LEF=$(CURDIR)/$@
+		VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_LEF=$(CURDIR)/$@
 
 $(VIEWS_PREFIX)_pins.csv: $(VIEWS_STAMP) flow/views/pin_plan.py
 	$(OPENROAD) -python -no_splash -exit flow/views/pin_plan.py $(VIEWS_ODB) $@
@@ -66,12 +66,21 @@ $(VIEWS_PREFIX)_bumps.csv: $(VIEWS_STAMP) flow/views/bumps.py
 
 $(VIEWS_PREFIX).v: $(VIEWS_STAMP) flow/views/netlist.tcl
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views/netlist.tcl RUN_LOG_NAME_STEM=netlist \
-		VIEWS_ODB=$(CURDIR)/$(VIEWS_ODB) VIEWS_NETLIST=$(CURDIR)/$@
+		VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_NETLIST=$(CURDIR)/$@
 
 # SDC OF EACH MODE
-$(VIEWS_PREFIX)_%.sdc: constraints/%.sdc constraints/sbt_engine.sdc flow/views/flatten_sdc.py
+# The mode SDC is read once on the routed database with its parasitics, and
+# the pins that at_mean_arrival picks there are written into the view, so
+# the view follows the database's content.
+$(VIEWS_PREFIX)_%.sdc: constraints/%.sdc constraints/sbt_engine.sdc flow/views/flatten_sdc.py \
+		flow/views/reference_pins.tcl $(VIEWS_STAMP) $(VIEWS_SPEFS)
 	@mkdir -p $(@D)
-	python3 flow/views/flatten_sdc.py $< $@
+	rm -f $(VIEWS_WORK)/$*_reference.txt
+	python3 flow/views/flatten_sdc.py $< $(VIEWS_WORK)/$*_measured.sdc
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views/reference_pins.tcl RUN_LOG_NAME_STEM=reference_pins_$* \
+		VIEWS_CORNERS='$(VIEWS_CORNERS)' VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_PREFIX=$(CURDIR)/$(VIEWS_PREFIX) \
+		VIEWS_SDC=$(CURDIR)/$(VIEWS_WORK)/$*_measured.sdc VIEWS_REFERENCE=$(CURDIR)/$(VIEWS_WORK)/$*_reference.txt
+	python3 flow/views/flatten_sdc.py $< $@ --reference $(VIEWS_WORK)/$*_reference.txt --database $(VIEWS_ODB)
 
 # write_timing_model counts a port's driving cell into every arc, so the
 # timing models are written from the functional SDC without set_driving_cell.
@@ -83,26 +92,26 @@ $(VIEWS_WORK)/func_model.sdc: constraints/func.sdc constraints/sbt_engine.sdc fl
 # Each corner is extracted and characterized in a session of its own.
 $(VIEWS_PREFIX)_%.spef: $(VIEWS_STAMP) flow/views/extract.tcl
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views/extract.tcl RUN_LOG_NAME_STEM=extract_$* \
-		VIEWS_CORNER=$* VIEWS_ODB=$(CURDIR)/$(VIEWS_ODB) VIEWS_SPEF=$(CURDIR)/$@
+		VIEWS_CORNER=$* VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_SPEF=$(CURDIR)/$@
 
 $(VIEWS_PREFIX)_%.lib: $(VIEWS_PREFIX)_%.spef $(VIEWS_WORK)/func_model.sdc flow/views/timing_model.tcl
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views/timing_model.tcl RUN_LOG_NAME_STEM=timing_model_$* \
-		VIEWS_CORNER=$* VIEWS_ODB=$(CURDIR)/$(VIEWS_ODB) VIEWS_SPEF=$(CURDIR)/$< \
+		VIEWS_CORNER=$* VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_SPEF=$(CURDIR)/$< \
 		VIEWS_SDC=$(CURDIR)/$(VIEWS_WORK)/func_model.sdc VIEWS_LIB=$(CURDIR)/$@
 
 # CHECK
 $(VIEWS_WORK)/check_views.log: $(VIEWS_FILES) scripts/check_views.py flow/views/liberty.py
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_views.py RUN_LOG_NAME_STEM=check_views \
-		VIEWS_ODB=$(CURDIR)/$(VIEWS_ODB) VIEWS_PREFIX=$(CURDIR)/$(VIEWS_PREFIX) > $@.new || { cat $@.new; exit 1; }
+		VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_PREFIX=$(CURDIR)/$(VIEWS_PREFIX) > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 	grep "^check_views" $@
 
-# Plants one fault in each of seven copies of the views and requires
+# Plants one fault in each of thirteen copies of the views and requires
 # check_views.py to fail each on its own item, and a wire in a band of a
 # copy of the database, which abstract.py must refuse.
 view_faults: $(VIEWS_WORK)/check_views.log
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/tests/cases/make_view_faults.py RUN_LOG_NAME_STEM=view_faults \
-		VIEWS_ODB=$(CURDIR)/$(VIEWS_ODB) VIEWS_PREFIX=$(CURDIR)/$(VIEWS_PREFIX)
+		VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_PREFIX=$(CURDIR)/$(VIEWS_PREFIX)
 
 # The timing models beside sign-off's figures at each corner, as a table
 # for the integration notes. VIEWS_SIGNOFF names a whole sign-off run on the

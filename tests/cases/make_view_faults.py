@@ -16,6 +16,12 @@ FAULTS = {
     "pin_plan_missing": "ports",
     "bump_off_strap": "supply",
     "mixed_corner": "corners",
+    "sdc_source": "sdc commands",
+    "sdc_read_sdc": "sdc commands",
+    "sdc_package": "sdc commands",
+    "sdc_procedure": "sdc commands",
+    "reference_pin_unknown": "reference pins",
+    "reference_stale": "reference pins",
 }
 here = os.path.dirname(os.path.abspath(__file__))
 check_script = os.path.join(here, "..", "..", "scripts", "check_views.py")
@@ -120,6 +126,39 @@ def plant(fault, prefix):
             value = re.search(rf"{field}\s*:\s*(\S+);", fast).group(1)
             slow = re.sub(rf"({field}\s*:\s*)\S+;", rf"\g<1>{value};", slow)
         write(prefix + "_FF.lib", slow.replace(f"library ({name}_SS)", f"library ({name}_FF)"))
+
+    elif fault == "sdc_source":
+        after_header(prefix + "_func.sdc", "source /opt/signoff/sdc.tcl")
+
+    elif fault == "sdc_read_sdc":
+        after_header(prefix + "_shift.sdc", "read_sdc constraints/sbt_engine.sdc")
+
+    elif fault == "sdc_package":
+        after_header(prefix + "_func.sdc", "package require clock_arrival")
+
+    elif fault == "sdc_procedure":
+        after_header(prefix + "_shift.sdc", "set core_mean [mean_clock_arrival clk]")
+
+    elif fault == "reference_pin_unknown":
+        # A register that the netlist does not hold, as an earlier run's
+        # views would name it.
+        path = prefix + "_func.sdc"
+        text = read(path)
+        pin = re.search(r"-reference_pin \[get_pins \{([^{}]+)/CLK\}\]", text).group(1)
+        write(path, text.replace(f"{{{pin}/CLK}}", f"{{{pin}_stale/CLK}}"))
+
+    elif fault == "reference_stale":
+        path = prefix + "_shift.sdc"
+        text = read(path)
+        digest = re.search(r"\(sha256 ([0-9a-f]{64})\)", text).group(1)
+        other = ("1" if digest[0] != "1" else "2") + digest[1:]
+        write(path, text.replace(digest, other))
+
+
+def after_header(path, line):
+    lines = read(path).splitlines(keepends=True)
+    start = next(index for index, text in enumerate(lines) if not text.startswith("#"))
+    write(path, "".join(lines[:start]) + line + "\n" + "".join(lines[start:]))
 
 
 def run_check(prefix):
