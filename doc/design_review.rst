@@ -280,3 +280,116 @@ The read also checked these and found them within budget:
 - the clock network's power, since the copies add about 1 mW at 1.1 GHz (539 clock pins of 2.06 fF at 0.63 V, 0.5 mW, and about 1 fJ a cycle in each disabled gate, 0.6 mW), and the trunk and delay cells much less, within the 30 mW logic estimate of the IR budget
 - an insertion near 480 ps against the 909 ps period, because no path uses the falling edge, so the insertion costs only through the derate (C3)
 - the reduced revision's clock entry, root and macro branches, since the south pins stay in place and no macro lies in or against the strip
+
+Release 1.1 review
+==================
+
+Release 1.1 changes the physical design only: the supply grid beside the M7 bands, spare cells, clock slew repair in the tree stage, a 6 ps hold goal for the top, a tap balance after the last route, a routed repair that keeps unchanged wires and views that stand alone.
+One read of the release plan against release 1.0's scripts found S1 to S5, and the plan carried each fix from the start.
+The changed specification was then reviewed by a read that had only the requirements, the specification and the record of the stage runs, and that found R1 to R14.
+No run of release 1.1 has gone past global route, so every "open" below waits for the first full run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - Spare flops are on no scan chain and fail ``scripts/check_floorplan.py`` and ``scripts/scan_trace.py``. A ``dont_touch`` spare flop stops the tree builder (ODB-0370).
+     - Both checks exclude the ``spare_`` prefix, which ``scripts/check_spares.py`` covers instead. The flops are protected only at the end of the tree stage.
+     - CI's floorplan and spare checks on the placed database; t2's tree stage (FLW-0990, no stop).
+   * - S2
+     - high
+     - 2% of spares would leave about 100 um2 of the reduced revision's room under 55% for hold and balance cells.
+     - A joint area budget in the specification (Room for late cells): 63.4 um2 of spares, 7.3 um2 of hold cells and 8.0 um2 of balance cells.
+     - Open: ``make strip_check`` on the first full run.
+   * - S3
+     - medium
+     - Numeric arrivals in the views' SDCs hold at one corner, and the views' SDC rule ignores the source database.
+     - Literal reference pins, resolved on the views' own database with the three corners loaded, and the rule depends on the source stamp.
+     - ``check_views.py`` items ``sdc commands`` and ``reference pins``; ``make view_faults`` (13 faults), on the base of the rebuild of release 1.0.
+   * - S4
+     - high
+     - The router moves clock wires whatever their type, so clock wires kept through the routed repair cannot be counted on, and the routed repair also fixed clock-driver slew.
+     - Clock slew repair in the tree stage; a tap balance after the last route, measured by ``make tap_spread``.
+     - Tree stage of t1 and t2; the balance is open.
+   * - S5
+     - medium
+     - A release run compared with release 1.0's ``runs/signoff.csv`` fails ``record``.
+     - A recording run before the release run.
+     - Open.
+   * - R1
+     - high
+     - The ``clk_csr`` port's own net ends the tree stage at 79.9 ps at SS on ``clkbuf_0_clk_csr/A`` (t2) and has no cell to resize, while the routed repair no longer repairs clock drivers.
+     - A root buffer beside the ``clk_csr`` pin with repeaters, as ``clk`` has.
+     - Open. Release 1.0 signed off with this net (clock-pin slew 43.4 ps at TT at the registers).
+   * - R2
+     - high
+     - A net whose slew the route raises by 1.32 (``clknet_1_0__leaf_clknet_tap_15`` on w10) can leave the tree stage under 55 ps and read about 72 ps at SS routed, with no routed clock-slew step left.
+     - ``make check_clock_slew`` in ``make signoff`` measures every clock-tree pin where a mode SDC sets a limit. A resize-only routed pass is to be decided on the first routed figures.
+     - Open: sign-off's clock-pin slew on the full run.
+   * - R3
+     - high
+     - A tap balance after the routed hold repair delays capture taps and can take up to 32 ps at SS of the hold that the repair left.
+     - The balance runs on the routed database before the final hold repair, or repairs hold after itself. To be written into the specification with the balance.
+     - Open: sign-off hold of at least 6 ps on the full run.
+   * - R4
+     - high
+     - The specification reads the utilization limit as 54% +/- 1 in one place and "within 54%" in another, and takes the macro area as 11,964 um2 in one formula and 11,986 um2 in the outline table. Under a +/- 0.5 window the reduced revision's room would be 90 um2.
+     - The limits give 54% +/- 1 (``make strip_check`` uses a tolerance of 1) and ``check_layout.py`` measures the macros from the database. The wording is to be made one.
+     - ``make strip_check`` on the full run.
+   * - R5
+     - medium
+     - A spare flop on a gate copy's leaf, used later as a valid bit, misses the clearing edge of a reset whenever the gate is closed.
+     - The specification tells a change to move such a flop's clock to a buffer's leaf. A trial restricted to buffer leaves put the farthest spare 81.1 um from its leaf, against 60.8 um with gate leaves allowed, so it was not taken.
+     - Open: ``check_spares.py`` does not yet list the spares on gated leaves.
+   * - R6
+     - medium
+     - The reduced revision's ECO moves ``clk_csr`` leaf buffers and port registers after the only clock slew repair.
+     - A resize-only clock slew pass on nets with moved pins before the ECO's route.
+     - Open.
+   * - R7
+     - medium
+     - The widened margins drop the 56 VSS shapes that 1.0's grid put beside four bands, so those macros' VSS current has fewer stacks.
+     - Release 1.0 took the same stacks out after routing and signed off at 1.58% on VSS. A per-macro stack count in ``post_pdn.tcl`` is to be added if the IR drop rises.
+     - Open: sign-off's IR drop on both outlines.
+   * - R8
+     - medium
+     - The specification does not describe the views' literal reference pins, and a pin of the base could be renamed in the reduced revision.
+     - Each revision's SDC is made from its own database, and ``reference pins`` requires every pin in that revision's netlist.
+     - ``check_views.py`` on both revisions' views; the reduced revision's views are open.
+   * - R9
+     - medium
+     - Spares inserted after global placement would escape checks that stop before them.
+     - CI runs the flow through detailed placement, with the spares, and ``make check_spares_placed``; ``make spare_faults`` plants six faults.
+     - CI; ``make spare_faults``.
+   * - R10
+     - low
+     - Spare gates are only ``dont_touch`` until the tree stage ends, so the tree's legalizations can push a group apart.
+     - None yet: ``check_spares.py`` limits every cell to 4 um of its slot.
+     - Open: ``make check_spares`` on the routed database.
+   * - R11
+     - low
+     - Read alone, the grid rule keeps a row of points inside the ceded strip.
+     - ``flow/spares.tcl`` stops the grid 4 um below the reduced revision's core edge.
+     - ``check_spares.py`` item ``strip``.
+   * - R12
+     - low
+     - Spare flops break the plan's rules for gate groups (24 within 30 um), taps (96 pins) and the list of flops off the chains.
+     - To be stated as exceptions in the specification.
+     - Open.
+   * - R13
+     - low
+     - Figures disagree: 2,108 hold buffers in the specification's budget against 661 inserted by w10's global-route hold repair, and 87 taps and 388 delay cells against 88 and 500 for spare flops left on ``clk``, which were two different trials.
+     - To be reconciled from the logs.
+     - Open.
+   * - R14
+     - low
+     - The tree stage's tap balance ends 23.9 ps (t1) and 24.7 ps (t2) apart, outside its 20 ps window, because its later rounds add no cell.
+     - To be found in ``flow/clock_balance.tcl``; the window binds on the routed database, where the post-route balance is to meet it.
+     - Open.
