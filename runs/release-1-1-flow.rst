@@ -117,3 +117,34 @@ On t2 (``logs/4_1_cts.log``):
 The two nets left over the limit are the ``clk_csr`` port's own net, which has no cell to resize, and the root of ``clk_csr`` at 57.3 ps.
 The balance stops 24.7 ps apart, as on t1 (23.9 ps), since its rounds after the second add no cell. Its 20 ps window is met on neither.
 A spare flop 60.8 um from its leaf adds its wire to that leaf, and the slew repair that follows takes it in.
+
+.. list-table:: Placement and tree stage, w10 (1.0) against t2 (``reports/3_place_timing.rpt``, ``place_units.txt``, ``4_cts_timing.rpt``)
+   :header-rows: 1
+
+   * - Figure
+     - w10
+     - t2
+   * - Cells placed, cell area
+     - 57,070, 8,672.0 um2
+     - 57,712, 8,736.1 um2 (632 spares)
+   * - Placement setup WNS with ideal clocks
+     - -0.3 ps
+     - -6.0 ps
+   * - Tree stage setup WNS at SS, hold WNS at FF
+     - +21.9 ps, -66.4 ps
+     - +32.1 ps, -66.7 ps
+   * - ``clk`` register arrival at SS, mean and range
+     - 395.6 ps, 374.6 to 414.8
+     - 383.1 ps, 361.6 to 402.9
+   * - ``clk_csr`` port registers from the mean at SS
+     - 10.1 ps
+     - 6.0 ps
+   * - Clock-pin slew at SS, pins over 60 ps
+     - 64.7 ps, 32
+     - 60.9 ps, 5
+   * - Worst clock-pin slew at FF
+     - 44.7 ps
+     - 53.0 ps at ``spare_3_8_DFFHQNx1_0/CLK``
+
+t2's global route was still in its hold repair when this record was written, so its routed figures are not here.
+The placed setup miss with ideal clocks is 5.7 ps worse than w10's, and the tree stage reads +32.1 ps at SS against +21.9 ps.
