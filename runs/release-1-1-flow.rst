@@ -146,5 +146,21 @@ A spare flop 60.8 um from its leaf adds its wire to that leaf, and the slew repa
      - 44.7 ps
      - 53.0 ps at ``spare_3_8_DFFHQNx1_0/CLK``
 
-t2's global route was still in its hold repair when this record was written, so its routed figures are not here.
+t2's global route (``reports/5_1_grt_timing.rpt``):
+
+::
+
+   stage 5_1_grt.odb slow setup wns -121.3 ps tns -950.5 ps
+   stage 5_1_grt.odb slow hold wns 29.9 ps tns 0.0 ps
+   stage 5_1_grt.odb fast setup wns 204.6 ps tns 0.0 ps
+   stage 5_1_grt.odb fast hold wns -10.4 ps tns -10.4 ps
+   stage 5_1_grt.odb clock clk_csr slow registers 240 mean 160.1 ps min 156.3 max 165.3; port registers 149, worst 5.0 ps from the mean
+   stage 5_1_grt.odb clock clk slow slew at 11157 clock pins: worst 63.4 ps at spare_2_7_DFFHQNx1_0/CLK, 6 over 60 ps
+
+The setup repair of the stage ended at +0.5 ps and the hold repair at +15.0 ps with 362 buffers, and setup fell to -121.3 ps only after the legalization and incremental route that follow the hold repair.
+t1 lost far less in the same step (-34.9 ps) and w10 lost -73.0 ps.
+One cause to test is the spare cells, which are FIRM from the tree stage on and stand in the legalizer's way; we have not read the paths yet.
+The remaining FF hold miss is one macro input.
+The spare flop ``spare_2_7_DFFHQNx1_0`` has the worst clock-pin slew, 63.4 ps at SS, on a leaf that the spare lengthened.
+This global route decided nothing yet beyond these open points; its detailed route was started and is not part of this record.
 The placed setup miss with ideal clocks is 5.7 ps worse than w10's, and the tree stage reads +32.1 ps at SS against +21.9 ps.

@@ -28,5 +28,5 @@ strip-5,sbt_engine_strip,cut from run8's base in the release run: signoff run --
 run9,sbt_engine,release 1.0: one unbroken make signoff --release from a clean clone of b361cbc (SIGNOFF PASS 28; own checks pass; figures equal to run8),14.6,0,4.6,0,0,45360,9206,56221,runs/release-run.rst
 strip-6,sbt_engine_strip,cut from run9's base in the same make: SIGNOFF PASS 29 (lock not applicable in a clone); strip_check passes; figures equal to strip-5,12.3,0,1.75,0,0,41268,9219,56400,runs/release-run.rst
 t1,sbt_engine,global route: band-margin grid and tree-stage clock slew repair without spares (4 threads),-34.9,-129.2,13.5,0,not run,45360,,,runs/release-1-1-flow.rst
-t2,sbt_engine,tree stage: t1's changes with spares (8 threads); global route not finished in this record,,,,,,45360,8736,57712,runs/release-1-1-flow.rst
+t2,sbt_engine,global route: t1's changes with spares (8 threads); setup lost after the hold repair's legalization,-121.3,-950.5,-10.4,0,not run,45360,8736,57712,runs/release-1-1-flow.rst
 w10,sbt_engine,clean rebuild of e2fc422 (release 1.0) to GDS for reference and as a routed database for the repair and views work; not signed off,,,,,,45360,,,runs/release-1-1-flow.rst
