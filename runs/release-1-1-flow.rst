@@ -158,7 +158,7 @@ t2's global route (``reports/5_1_grt_timing.rpt``):
    stage 5_1_grt.odb clock clk slow slew at 11157 clock pins: worst 63.4 ps at spare_2_7_DFFHQNx1_0/CLK, 6 over 60 ps
 
 The setup repair of the stage ended at +0.5 ps and the hold repair at +15.0 ps with 362 buffers, and setup fell to -121.3 ps only after the legalization and incremental route that follow the hold repair.
-t1 lost far less in the same step (-34.9 ps) and w10 lost -73.0 ps.
+t1 ended the stage at -34.9 ps and w10 at -73.0 ps.
 One cause to test is the spare cells, which are FIRM from the tree stage on and stand in the legalizer's way; we have not read the paths yet.
 The remaining FF hold miss is one macro input.
 The spare flop ``spare_2_7_DFFHQNx1_0`` has the worst clock-pin slew, 63.4 ps at SS, on a leaf that the spare lengthened.
