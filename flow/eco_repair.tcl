@@ -1,18 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# PARASITICS OF THE ROUTED DATABASE
-# Extraction orders every wire of the block that it runs on and drops the
-# router's patches, so the routed database is extracted in a session of its
-# own (ECO_STEP=extract) and the repair reads the result. The kit has one
-# set of extraction rules, so this one extraction serves both corners.
-if {[env_var_equals ECO_STEP extract]} {
-  load_design 5_3_fillcell.odb 5_route.sdc
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_4_eco_input.spef
-  exit
-}
-
 # ROUTED DATABASE
 # The SDC written with the database is not read: its port delays name
 # reference pins, which OpenSTA can't replace when the constraints are read
@@ -36,19 +23,19 @@ proc eco_load {database spef} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-proc eco_report {stage} {
+proc eco_report {stage {prefix eco}} {
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]
     foreach {side check} {max setup min hold} {
-      puts [format "eco %s %s %s wns %.1f ps tns %.1f ps" $stage $corner $check \
+      puts [format "%s %s %s %s wns %.1f ps tns %.1f ps" $prefix $stage $corner $check \
         [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
         [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
     }
   }
   foreach {side check} {max setup min hold} {
-    puts [format "eco %s endpoints failing %s %d" $stage $check [sta::endpoint_violation_count $side]]
+    puts [format "%s %s endpoints failing %s %d" $prefix $stage $check [sta::endpoint_violation_count $side]]
   }
-  puts [format "eco %s slew violations %d" $stage [sta::max_slew_violation_count]]
+  puts [format "%s %s slew violations %d" $prefix $stage [sta::max_slew_violation_count]]
   report_worst_slack -max
   report_worst_slack -min
 }
@@ -81,6 +68,33 @@ proc eco_net_pins {} {
   return $pins_of
 }
 
+# Every net whose pins differ from the given list loses its wires.
+proc eco_unroute_changed {pins_before} {
+  set block [ord::get_db_block]
+  set count 0
+  dict for {name pins} [eco_net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+      continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+proc eco_unrouted {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # Worst slew in ps over the loads of a clock net at one corner
 proc eco_sink_slew {db_net corner} {
   set worst 0.0
@@ -106,7 +120,7 @@ proc eco_sink_slew {db_net corner} {
   return [list $worst $worst_pin]
 }
 
-proc eco_clock_report {stage} {
+proc eco_clock_report {stage {prefix eco}} {
   set worst {0 ""}
   set over 0
   foreach db_net [sta::find_all_clk_nets] {
@@ -118,16 +132,186 @@ proc eco_clock_report {stage} {
       set worst $slew
     }
   }
-  puts [format "eco %s clock sink slew slow %.1f ps at %s, nets over %s ps %d" $stage \
+  puts [format "%s %s clock sink slew slow %.1f ps at %s, nets over %s ps %d" $prefix $stage \
     [lindex $worst 0] [lindex $worst 1] $::env(ECO_CLOCK_SLEW) $over]
+}
+
+# WIRE SIGNATURES
+# Each routed net's wire shapes, sorted and hashed, so that a net counts as
+# kept only when its wires come out of a route exactly as they went in.
+proc eco_wire_signatures {} {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set shapes {}
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layer [$via getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        lappend shapes "$layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+      }
+    }
+    set text [join [lsort $shapes] ";"]
+    dict set signatures [$net getName] [format "%08x%08x" [zlib crc32 $text] [zlib adler32 $text]]
+  }
+  return $signatures
+}
+
+# DETAILED ROUTE WITH KEPT WIRES
+proc eco_unroute_pins {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# Only nets without wires are routed, and the router may still move others.
+# It reads a kept wire back without the taper that it gave the wire at its
+# pins, so a kept net with a non-default rule (the trunk's double spacing,
+# the tree's root nets) reads as too close to the rails and pins that it
+# was tapered to, and the router can't clear those markers. Kept nets
+# therefore go into the router without their rule and get it back after;
+# a net without wires keeps its rule and is routed with it.
+proc eco_detailed_route {prefix stem access_file} {
+  set block [ord::get_db_block]
+
+  # A pin left without an access point stops the router with DRT-1231, on
+  # nets that the change did not touch. Such a net loses its wires and the
+  # router starts again. The pins are kept in access_file, so that a later
+  # run unroutes them from the start.
+  set known {}
+  if {[file exists $access_file]} {
+    set source [open $access_file]
+    set known [split [string trim [read $source]] "\n"]
+    close $source
+    puts "$prefix [eco_unroute_pins $known] nets unrouted for [llength $known] pins listed in $access_file"
+  }
+
+  set before [eco_wire_signatures]
+  set asked [dict create]
+  foreach net [eco_unrouted] {
+    dict set asked [$net getName] 1
+  }
+  set rules [dict create]
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+      dict set rules [$net getName] $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "$prefix nets to route [dict size $asked], kept [dict size $before], rules held off [dict size $rules]"
+
+  set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -output_maze $::env(RESULTS_DIR)/${stem}_maze.log \
+    -drc_report_iter_step 5 -verbose 1]
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  set attempt 1
+  while {true} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+      lappend pins $pin
+    }
+    if {$attempt >= 4 || [llength $pins] == 0} {
+      error $message
+    }
+    set out [open $access_file a]
+    puts $out [join $pins "\n"]
+    close $out
+    set count [eco_unroute_pins $pins]
+    foreach pin $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      dict set asked [$net getName] 1
+      if {[dict exists $rules [$net getName]]} {
+        $net setNonDefaultRule [dict get $rules [$net getName]]
+        dict unset rules [$net getName]
+      }
+    }
+    puts "$prefix attempt $attempt stopped on [llength $pins] pins without access, $count nets unrouted"
+    incr attempt
+  }
+  dict for {name rule} $rules {
+    [$block findNet $name] setNonDefaultRule $rule
+  }
+
+  # NETS KEPT AND ROUTED AGAIN
+  set kept 0
+  set unasked 0
+  set new 0
+  dict for {name signature} [eco_wire_signatures] {
+    if {[dict exists $asked $name]} {
+      incr new
+    } elseif {[dict exists $before $name] && [dict get $before $name] eq $signature} {
+      incr kept
+    } else {
+      incr unasked
+    }
+  }
+  puts "$prefix nets kept $kept rerouted [expr {$new + $unasked}]"
+  puts "$prefix nets rerouted asked $new unasked $unasked"
 }
 
 # SLEW MISSES ON WIRED NETS
 # repair_design judges a net that it has not changed by its placement
 # estimate, so a long routed wire can stay over the slew limit under its
 # extracted parasitics (u_csr_agent/net6543 on run5b: 113 um from a BUFx3,
-# 347 ps). Each such net gets a buffer halfway to its loads. insert_buffer
-# is given names, because it crashes without them on a net with one load.
+# 347 ps). Each such net gets a buffer halfway to its loads. A net with
+# more than ECO_SLEW_GROUP loads has its loads sorted along the longer side
+# of their box and cut into groups of at most that many, each with a buffer
+# at its own centre: on t2, one BUFx4 given all 130 loads of a BUFx24's net
+# in u_csr_agent left 49 pins over the limit at sign-off. insert_buffer is
+# given names, because it crashes without them on a net with one load.
+# Clock nets are left to the tree.
+proc eco_load_groups {loads size} {
+  set xs [lmap entry $loads {lindex $entry 1}]
+  set ys [lmap entry $loads {lindex $entry 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set count [expr {([llength $sorted] + $size - 1) / $size}]
+  set groups {}
+  for {set i 0} {$i < $count} {incr i} {
+    set first [expr {$i * [llength $sorted] / $count}]
+    set last [expr {($i + 1) * [llength $sorted] / $count - 1}]
+    lappend groups [lrange $sorted $first $last]
+  }
+  return $groups
+}
+
 proc eco_slew_repair {stage} {
   set report $::env(REPORTS_DIR)/5_4_eco_slew_$stage.rpt
   report_check_types -max_slew -violators > $report
@@ -141,6 +325,10 @@ proc eco_slew_repair {stage} {
       utl::error FLW 964 "The slew report names $name, which is not a pin."
     }
     set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[$db_net isDoNotTouch]} {
+      puts "eco slew miss at $name left, [$db_net getName] is held"
+      continue
+    }
     set driver [$db_net getFirstOutput]
     if {$driver ne "NULL"} {
       dict set drivers [$db_net getName] $driver
@@ -151,73 +339,69 @@ proc eco_slew_repair {stage} {
   dict for {name driver} $drivers {
     set origin [[$driver getInst] getLocation]
     set loads {}
-    set sum_x 0
-    set sum_y 0
     foreach iterm [[$driver getNet] getITerms] {
       if {[$iterm isInputSignal]} {
-        lappend loads [sta::find_pin [$iterm getName]]
-        set location [[$iterm getInst] getLocation]
-        incr sum_x [lindex $location 0]
-        incr sum_y [lindex $location 1]
+        lappend loads [concat [list [sta::find_pin [$iterm getName]]] [[$iterm getInst] getLocation]]
       }
     }
-    set x [expr {([lindex $origin 0] + $sum_x / [llength $loads]) / 2.0 / $micron}]
-    set y [expr {([lindex $origin 1] + $sum_y / [llength $loads]) / 2.0 / $micron}]
-    set buffer [insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $loads -location [list $x $y] \
-      -buffer_name eco_slew -net_name eco_slew_net]
-    puts [format "eco slew buffer %s on %s at (%.1f, %.1f), %d loads" [get_full_name $buffer] $name $x $y [llength $loads]]
+    set groups [eco_load_groups $loads $::env(ECO_SLEW_GROUP)]
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach entry $group {
+        incr sum_x [lindex $entry 1]
+        incr sum_y [lindex $entry 2]
+      }
+      set x [expr {double($sum_x) / [llength $group]}]
+      set y [expr {double($sum_y) / [llength $group]}]
+      if {[llength $groups] == 1} {
+        set x [expr {([lindex $origin 0] + $x) / 2.0}]
+        set y [expr {([lindex $origin 1] + $y) / 2.0}]
+      }
+      set x [expr {$x / $micron}]
+      set y [expr {$y / $micron}]
+      set buffer [insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins [lmap entry $group {lindex $entry 0}] \
+        -location [list $x $y] -buffer_name eco_slew -net_name eco_slew_net]
+      puts [format "eco slew buffer %s on %s at (%.1f, %.1f), %d loads" [get_full_name $buffer] $name $x $y [llength $group]]
+    }
   }
+}
+
+if {[info exists ::eco_procedures_only]} {
+  return
+}
+
+# PARASITICS OF THE ROUTED DATABASE
+# Extraction orders every wire of the block that it runs on and drops the
+# router's patches, so the routed database is extracted in a session of its
+# own (ECO_STEP=extract) and the repair reads the result. The kit has one
+# set of extraction rules, so this one extraction serves both corners.
+if {[env_var_equals ECO_STEP extract]} {
+  load_design 5_3_fillcell.odb 5_route.sdc
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_4_eco_input.spef
+  exit
 }
 
 # ROUTED REPAIR, DETAILED ROUTE
 # Detailed routing runs in a session of its own (ECO_STEP=route) on the
 # global route that the repair below writes, so that it can be held apart
-# from other routing on the same machine.
+# from other routing on the same machine. The post-route clock balance
+# runs the same step on its own databases, named in ECO_ROUTE_INPUT and
+# ECO_ROUTE_OUTPUT.
 if {[env_var_equals ECO_STEP route]} {
-  eco_load 5_4_eco_grt.odb ""
-  set block [ord::get_db_block]
-
-  # DETAILED ROUTE
-  # Every signal net is routed again from its guides. With the old wires
-  # kept, the closing run's router stopped twice with DRT-1231 on
-  # scan enable pins of untouched nets, and then stalled at 579 markers on
-  # the trunk and tap nets, which it had routed clean from the guides.
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
+  set input 5_4_eco_grt.odb
+  set output 5_4_eco
+  set prefix eco
+  if {[env_var_exists_and_non_empty ECO_ROUTE_INPUT]} {
+    set input $::env(ECO_ROUTE_INPUT)
+    set output $::env(ECO_ROUTE_OUTPUT)
+    set prefix $::env(ECO_ROUTE_PREFIX)
   }
-  puts "eco wires of $unrouted nets destroyed"
-
-  # A pin left without an access point still stops the router with
-  # DRT-1231. That net loses its wires, and the router starts again.
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  set attempt 1
-  while {true} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$attempt >= 3 || [llength $pins] == 0} {
-      error $message
-    }
-    foreach {line pin_name} $pins {
-      set iterm [$block findITerm $pin_name]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-        puts "eco wires of [[$iterm getNet] getName] destroyed for $pin_name"
-        odb::dbWire_destroy [[$iterm getNet] getWire]
-      }
-    }
-    incr attempt
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+  eco_load $input ""
+  eco_detailed_route "$prefix routed" $output $::env(RESULTS_DIR)/${output}_access.txt
+  check_antennas -report_file $::env(REPORTS_DIR)/${output}_antennas.log
   if {![design_is_routed]} {
     utl::error FLW 960 "Nets are left unrouted after the routed repair."
   }
@@ -228,17 +412,17 @@ if {[env_var_equals ECO_STEP route]} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  orfs_write_db $::env(RESULTS_DIR)/$output.odb
 
   # ROUTED TIMING
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+  write_spef $::env(RESULTS_DIR)/$output.spef
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/$output.spef
   }
-  eco_report routed
-  eco_clock_report routed
+  eco_report routed $prefix
+  eco_clock_report routed $prefix
   exit
 }
 
@@ -251,132 +435,25 @@ remove_fillers
 set cells_before [eco_cells]
 set pins_before [eco_net_pins]
 
-# CLOCK NET DRIVERS
-# Sign-off limits the slew at the clock pins at TT, which the flow does not
-# load. A clock net whose worst load is over ECO_CLOCK_SLEW at the slow
-# corner gets the next larger driver of its kind until it is under. Where
-# the largest is not enough, the wire dominates: a copy of the driver on the
-# same input then takes the loads on the far side of the net, so that their
-# latency barely moves. A net with a rule (the trunk) is not split, since its
-# repeaters are placed by the tree script. Replaced cells keep the net and
-# its rule. A second pass takes up nets that the larger loads of the first
-# pushed over.
-est::set_parasitics_src placement
-set clock_ladders [list $::env(ECO_CLOCK_BUFFERS) $::env(ECO_CLOCK_GATES)]
-foreach pass {1 2} {
-  foreach db_net [sta::find_all_clk_nets] {
-    set before [eco_sink_slew $db_net slow]
-    if {[lindex $before 0] <= $::env(ECO_CLOCK_SLEW)} {
-      continue
-    }
-    set driver [$db_net getFirstOutput]
-    if {$driver eq "NULL"} {
-      utl::warn FLW 962 "Clock net [$db_net getName] is over $::env(ECO_CLOCK_SLEW) ps with no cell driving it."
-      continue
-    }
-    set inst [$driver getInst]
-    set original [[$inst getMaster] getName]
-    set ladder {}
-    foreach cells $clock_ladders {
-      set index [lsearch -exact $cells $original]
-      if {$index >= 0} {
-        set ladder [lrange $cells [expr {$index + 1}] end]
-      }
-    }
-    set rule [$db_net getNonDefaultRule]
-    set rule_name [expr {$rule eq "NULL" ? "none" : [$rule getName]}]
-    set after $before
-    foreach cell $ladder {
-      replace_cell [sta::find_instance [$inst getName]] $cell
-      set after [eco_sink_slew $db_net slow]
-      if {[lindex $after 0] <= $::env(ECO_CLOCK_SLEW)} {
-        break
-      }
-    }
-
-    if {[lindex $after 0] > $::env(ECO_CLOCK_SLEW)} {
-      replace_cell [sta::find_instance [$inst getName]] $original
-      if {$rule ne "NULL" || [lsearch -exact [join $clock_ladders] $original] < 0} {
-        utl::warn FLW 963 [format "Clock net %s (rule %s) stays at %.1f ps behind %s (%s)." \
-          [$db_net getName] $rule_name [lindex $before 0] [$inst getName] $original]
-        continue
-      }
-      # The loads are cut in two along the axis of their larger spread, and
-      # the half on the far side of the driver goes to the copy. A cut by
-      # distance alone moved all 13 loads of a leaf whose driver stood at
-      # their centre, which left the driver's own net without a load and
-      # stopped the router (DRT-0222).
-      set origin [$inst getLocation]
-      set loads {}
-      foreach iterm [$db_net getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
-        }
-      }
-      if {[llength $loads] < 2} {
-        utl::warn FLW 965 [format "Clock net %s stays at %.1f ps with a single load." \
-          [$db_net getName] [lindex $before 0]]
-        continue
-      }
-      set xs [lmap load $loads {lindex $load 1}]
-      set ys [lmap load $loads {lindex $load 2}]
-      set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-      set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-      set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
-      set sorted [lsort -integer -index $axis $loads]
-      set half [expr {[llength $sorted] / 2}]
-      set low [lrange $sorted 0 [expr {$half - 1}]]
-      set high [lrange $sorted $half end]
-      set low_mean [expr {[tcl::mathop::+ {*}[lmap load $low {lindex $load $axis}]] / double([llength $low])}]
-      set high_mean [expr {[tcl::mathop::+ {*}[lmap load $high {lindex $load $axis}]] / double([llength $high])}]
-      set own [lindex $origin [expr {$axis - 1}]]
-      set far_loads [expr {abs($high_mean - $own) >= abs($low_mean - $own) ? $high : $low}]
-      set far {}
-      set sum_x 0
-      set sum_y 0
-      foreach load $far_loads {
-        lappend far [lindex $load 0]
-        incr sum_x [lindex $load 1]
-        incr sum_y [lindex $load 2]
-      }
-      # A net split in the first pass can be split again in the second.
-      set suffix _split
-      for {set count 2} {[$block findInst [$inst getName]$suffix] ne "NULL" ||
-          [$block findNet [$db_net getName]$suffix] ne "NULL"} {incr count} {
-        set suffix _split$count
-      }
-      set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]$suffix]
-      set copy_net [odb::dbNet_create $block [$db_net getName]$suffix]
-      $copy_net setSigType CLOCK
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-        }
-      }
-      [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
-      foreach iterm $far {
-        $iterm disconnect
-        $iterm connect $copy_net
-      }
-      $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-      $copy setPlacementStatus PLACED
-      puts [format "eco clock net %s (rule %s) slew %.1f ps at %s: %s split, %d of %d loads on %s" \
-        [$db_net getName] $rule_name [lindex $before 0] [lindex $before 1] [$inst getName] \
-        [llength $far] [llength $loads] [$copy getName]]
-      continue
-    }
-    puts [format "eco clock net %s (rule %s) slew %.1f ps at %s: %s %s to %s, %.1f ps" \
-      [$db_net getName] $rule_name [lindex $before 0] [lindex $before 1] [$inst getName] \
-      $original [[$inst getMaster] getName] [lindex $after 0]]
+# CLOCK NETS HELD
+# The repair leaves the tree as the tree stage built it: no clock net is
+# buffered or split, and no clock driver is resized. Clock slew is the tree
+# stage's to repair. The hold is lifted before the database is written.
+set held {}
+foreach db_net [sta::find_all_clk_nets] {
+  if {![$db_net isDoNotTouch]} {
+    $db_net setDoNotTouch 1
+    lappend held $db_net
   }
 }
-eco_clock_report resized
+puts "eco clock nets held [llength $held]"
 
 # REPAIR
 # The resizer estimates the nets that it changes from their placement, and
 # every other net keeps its extracted parasitics. The global router can't
 # serve it here, since it takes a net with wires as routed and builds no
 # route for it (RSZ-0074, and GRT-0703 under -start_incremental).
+est::set_parasitics_src placement
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 eco_slew_repair design
 
@@ -396,6 +473,9 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 eco_slew_repair timing
 eco_report repaired
 eco_clock_report repaired
+foreach db_net $held {
+  $db_net setDoNotTouch 0
+}
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Every cell that the repair left as it was is locked, so the legalizer
@@ -439,23 +519,7 @@ puts "eco cells added $added resized $resized moved $moved removed $removed"
 # wires. The global router then routes every net without wires, around the
 # wires that stay. Those count as blockages, so a few gcells beside new
 # cells can keep some overflow, which the detailed router resolves.
-dict for {name pins} [eco_net_pins] {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] ne $pins} {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-proc eco_unrouted {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
+puts "eco nets unrouted [eco_unroute_changed $pins_before]"
 puts "eco nets to route [llength [eco_unrouted]]"
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
