@@ -307,7 +307,7 @@ clock_port = block.findBTerm("clk")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
 
 
-def clock_of(iterm):
+def clock_of(iterm, gates=None):
     net = iterm.getNet()
     for _ in range(64):
         if net is None:
@@ -320,6 +320,8 @@ def clock_of(iterm):
         inst = driver.getInst()
         name = inst.getMaster().getName()
         if name.startswith("ICG"):
+            if gates is not None:
+                gates.append(inst.getName())
             net = inst.findITerm("CLK").getNet()
         elif PASS_THROUGH.match(name):
             net = inst.findITerm("A").getNet()
@@ -330,6 +332,10 @@ def clock_of(iterm):
 
 tie_faults = []
 clock_faults = []
+# A spare flop under a clock gate copy sees no edge while the gate is
+# closed; a change that needs a free-running clock moves it to a buffer's
+# leaf first, so these flops are named.
+gated = []
 output_faults = []
 for key, found in groups.items():
     group_name = f"{prefix}{key[0]}_{key[1]}"
@@ -351,8 +357,11 @@ for key, found in groups.items():
             net = iterm.getNet()
             pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
             if iterm.isInputSignal() and inst.getMaster().isSequential() and iterm.getMTerm().getName() == "CLK":
-                if clock_port is None or clock_of(iterm) != "clk":
+                gates = []
+                if clock_port is None or clock_of(iterm, gates) != "clk":
                     clock_faults.append(f"{pin} is not clocked from clk")
+                elif gates:
+                    gated.append(f"{inst.getName()} under {gates[0]}")
             elif iterm.isInputSignal():
                 if net is None or net.getName() != low.getName():
                     tie_faults.append(f"{pin} is on {net.getName() if net else 'no net'}")
@@ -364,7 +373,8 @@ for key, found in groups.items():
 check("ties", not tie_faults, listed(tie_faults) if tie_faults else
       f"every input of {len(groups)} groups on its group's tie low")
 check("clocks", not clock_faults, listed(clock_faults) if clock_faults else
-      f"{sum(1 for inst in spares if inst.getMaster().isSequential())} spare flops clocked from clk")
+      f"{sum(1 for inst in spares if inst.getMaster().isSequential())} spare flops clocked from clk, "
+      f"{len(gated)} of them through a clock gate" + (f": {', '.join(sorted(gated))}" if gated else ""))
 check("outputs", not output_faults, listed(output_faults) if output_faults else
       "every output but the ties' open")
 
