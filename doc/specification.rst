@@ -460,6 +460,14 @@ Taps that arrive early get a chain of BUFx2 cells in front of them, until every 
 The macros' lead of one cell gives their inputs hold margin against the 55 ps of hold (with the derate), and their read paths the same time in setup.
 The registers on port paths (the IN and OUT columns) must stay within 30 ps of the mean arrival, the tighter of 30 ps and 5% of the period (45 ps).
 
+The router moves clock wires like any others, so the tree is balanced once more after the last route of each revision, on that revision's own extraction (``flow/clock_post_balance.tcl``).
+It runs after the threshold swap, whose flavour changes need no route, so that its route is the revision's last and its repair the last change to timing.
+
+- Taps more than 16 ps (the window less a 4 ps guard) before the latest tap's mean get ``BUFx2`` delay cells behind their output, aiming at the middle of the window, and the tap, its delay cells and its tree buffers above the leaves are then swapped one flavour at a time towards that aim.
+- Each macro whose advance over its input registers is under 12 ps first gets a faster flavour of its clock buffer; where that is not enough, a ``BUFx8`` of its own moves its feed up the tap's tree one net at a time, never onto the trunk, and delay cells in front of the clock buffer take back what a move gave too much.
+- A change stands only while setup at SS keeps the lesser of its value at the start and 5 ps, and hold at SS and FF the lesser of its value at the start and 3 ps. Setup and hold are then repaired at 5 ps and 9 ps margins with every clock net held, which gives back the 6 ps that the block keeps for the top and 3 ps for sign-off's extraction.
+- Only the nets whose pins changed are routed again, around all other wires, and the stage measures the tap spread and the macros' advance at SS and FF on its own extraction. ``make tap_spread`` measures them again on sign-off's parasitics.
+
 The tree's budget at SS:
 
 ::
@@ -572,7 +580,7 @@ The reduced revision loses 0.09 x *H*\ :sub:`die` of core height with its cell a
    at U_base = 49%:   0.49 x 137 / (137 - 0.09 x 141) = 0.49 x 137 / 124.3 = 54.0%, before the ECO
 
 A base at 49% therefore leaves no room for the ECO.
-The base outline is fixed at RTL freeze from the first routed pass so that the reduced revision plus an ECO allowance stays within 54%, that is U_base <= (0.54 - a) x 124.3 / 137.
+The base outline is fixed at RTL freeze from the first routed pass so that the reduced revision plus an ECO allowance stays at 54%, that is U_base <= (0.54 - a) x 124.3 / 137; the limits then hold the reduced revision to 54% +/- 1 (at most 55%) and the base to 49% +/- 1, with the macro area measured from the database.
 An allowance of half a point, for example, puts the base at 48.5%.
 The die area then joins the limits, and both utilizations are reported.
 
@@ -727,6 +735,11 @@ Instances are named ``spare_<column>_<row>_<cell>_<n>``, and the group's tie-low
 - Through the tree builder the flops wait on their tie net, and the tree stage then puts each flop's clock on the leaf net of the nearest register under a clock tap, a gate copy's leaf included (``sbt_clock_spares``). A change that needs a free-running clock moves the flop's clock pin to a buffer's leaf. Left on ``clk``, the scattered flops formed small taps of their own: a trial tree had 87 taps against release 1.0's 71, 388 delay cells against 314 and 26.7 um2 more of tree cells.
 - The tree stage ends with ``sbt_protect_spares``, which sets the flops ``dont_touch`` and every spare FIRM.
 
+Spare flops are exceptions to two rules of the plan, by design:
+
+- A spare flop joins an existing leaf after the tree is built, so a gate copy's group can hold more than 24 registers or span more than 30 um, and a tap more than 96 clock pins, by the spare flops on it. The tree stage's slew repair and the post-route balance time those leaves with the spare flops on them.
+- Spare flops are on no scan chain. ``scripts/check_floorplan.py`` and ``scripts/scan_trace.py`` leave out the ``spare_`` prefix, and ``scripts/check_spares.py`` covers those flops instead.
+
 From then on no stage removes, resizes or moves a spare.
 The legalizer treats FIRM cells as fixed and ODB refuses to move one (ODB-0359), the resizer leaves ``dont_touch`` cells alone, the routed repair and the reduced revision's ECO lock only PLACED cells around their legalization and clear only the ``dont_touch`` that they set, the ECO moves only cells above its new core edge, and fill goes around placed cells.
 A step that moves clock sinks from one net to another must leave a ``dont_touch`` sink where it is, or ODB stops it.
@@ -808,7 +821,7 @@ The reduced revision sets the room, since every cell added to the base is in it 
 The spare flops add a clock pin each to existing leaves, whose drivers the tree stage's slew repair resizes where needed, so the budget holds no tree share of its own.
 
 The hold share comes from release 1.0's routed database before its routed repair, at FF on the flow's extraction.
-A rebuild of release 1.0 holds 2,108 hold buffers from the global-route repair (15 ps margin) and 57 from the routed repair, which took the 43 endpoints under its 10 ps margin, and sign-off of release 1.0 read 4.55 ps.
+A rebuild of release 1.0 (w10) holds 3,315 cells named ``hold`` after the global-route repair (15 ps margin; its log's RSZ-0032 line counts 661 buffers, which is not the number of cells that the stage added) and 57 from the routed repair, which took the 43 endpoints under its 10 ps margin, and sign-off of release 1.0 read 4.55 ps.
 Raising that margin by 2 ps, to reach 6 ps at sign-off with half a picosecond to spare, takes the 40 endpoints between 10 and 12 ps as well, about 53 buffers at the same rate.
 On the routed database after that repair, 4 endpoints lie under 6 ps at FF and 8 under 7 ps, so the estimate errs high.
 We allow 100, which also covers the few register port inputs of the reduced revision that its threshold swap cannot lift to 6 ps.
