@@ -73,7 +73,7 @@ $(BUILD)/hash/route.sha: $(BUILD)/hash/grt.sha FORCE
 	@{ cat $<; $(call config_section,DETAILED ROUTE); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "detailed route inputs changed"; fi
 
-$(BUILD)/hash/final.sha: $(BUILD)/hash/eco_vt.sha FORCE
+$(BUILD)/hash/final.sha: $(BUILD)/hash/clock_balance.sha FORCE
 	@{ cat $<; sha256sum $(FINAL_INPUTS); $(call config_section,FINISH); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "finishing inputs changed"; fi
 
@@ -124,13 +124,14 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/hash/grt.sha | $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 $(BUILD)/5_route.odb: $(BUILD)/hash/route.sha | $(BUILD)/5_1_grt.odb
 	rm -f $(BUILD)/5_2_route.odb $(BUILD)/5_3_fillcell.odb $(BUILD)/5_route.odb
-	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 include flow/eco_repair.mk
 include flow/eco_vt.mk
+include flow/clock_post_balance.mk
 
 final: $(BUILD)/6_final.gds
-$(BUILD)/6_final.gds: $(BUILD)/hash/final.sha | $(BUILD)/5_5_eco_vt.odb
+$(BUILD)/6_final.gds: $(BUILD)/hash/final.sha | $(BUILD)/5_7_clock_balance.odb
 	$(FLOW) clean_finish
 	$(FLOW) do-finish
 	$(FLOW) do-gds

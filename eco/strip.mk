@@ -94,8 +94,19 @@ $(STRIP_BUILD)/5_6_eco_hold.odb: $(STRIP_BUILD)/5_5_eco_vt.odb eco/strip_hold.tc
 	cp -p $@ $(STRIP_BUILD)/5_route.odb
 	touch -r $@ $(STRIP_BUILD)/5_5_eco_vt.odb
 
+# CLOCK BALANCE
+# The reduced revision's taps and macro clocks are balanced after its last
+# route, as the base's are (flow/clock_post_balance.mk), but no macro's
+# clock feed is moved, since the ECO may only size and buffer. The earlier
+# stages' results get the stage's time, so that make takes none of them as
+# newer.
+$(STRIP_BUILD)/5_7_clock_balance.odb: $(STRIP_BUILD)/5_6_eco_hold.odb $(BALANCE_INPUTS)
+	$(call clock_balance_steps,$(STRIP_FLOW),$(STRIP_BUILD),5_6_eco_hold.odb,$(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)),BALANCE_MACRO_MOVES=0)
+	cp -p $@ $(STRIP_BUILD)/5_route.odb
+	touch -r $@ $(STRIP_BUILD)/5_5_eco_vt.odb $(STRIP_BUILD)/5_6_eco_hold.odb
+
 # FINISHING AND GDS
-$(STRIP_BUILD)/6_final.gds: $(STRIP_BUILD)/5_6_eco_hold.odb
+$(STRIP_BUILD)/6_final.gds: $(STRIP_BUILD)/5_7_clock_balance.odb
 	$(STRIP_FLOW) do-finish
 	$(STRIP_FLOW) do-gds
 
@@ -160,3 +171,13 @@ strip_signoff: $(STRIP_BUILD)/6_final.gds
 	$(SIGNOFF) run signoff/sbt_engine_strip.toml -j $(STRIP_CORES) --out $(STRIP_SIGNOFF_OUT) $(STRIP_SIGNOFF_ARGS) \
 		-D build=$(STRIP_BUILD) -D base=$(STRIP_BASE) \
 		-D base_height=$(call strip_outline_um,base_height_um) -D base_width=$(call strip_outline_um,base_width_um)
+
+# TAP SPREAD
+# Each tap's mean register arrival and each macro's advance on the reduced
+# revision's routed database, with sign-off's parasitics of the revision.
+.PHONY: strip_tap_spread
+strip_tap_spread:
+	$(STRIP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/report_tap_spread.tcl RUN_LOG_NAME_STEM=tap_spread_slow \
+		CHECK_ODB=$(CURDIR)/$(STRIP_BUILD)/6_final.odb CHECK_CORNER=slow CHECK_SPEF=$(abspath $(TAP_SPREAD_SPEF_SS))
+	$(STRIP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/report_tap_spread.tcl RUN_LOG_NAME_STEM=tap_spread_fast \
+		CHECK_ODB=$(CURDIR)/$(STRIP_BUILD)/6_final.odb CHECK_CORNER=fast CHECK_SPEF=$(abspath $(TAP_SPREAD_SPEF_FF))
