@@ -393,3 +393,78 @@ No run of release 1.1 has gone past global route, so every "open" below waits fo
      - The tree stage's tap balance ends 23.9 ps (t1) and 24.7 ps (t2) apart, outside its 20 ps window, because its later rounds add no cell.
      - To be found in ``flow/clock_balance.tcl``; the window binds on the routed database, where the post-route balance is to meet it.
      - Open.
+
+Post-route balance review
+=========================
+
+The specification's post-route clock balance, the spare flops' exceptions to the tree plan and the utilization windows were reviewed by a read that had only the requirements and the changed specification, and that found P1 to P12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - The balance repairs hold at 9 ps and then routes the changed nets, and release 1.0 read sign-off 5.45 ps under its flow, so an endpoint the balance touched can end near 3.5 ps, under the 6 ps kept for the top.
+     - The balance repairs hold at 13 ps, as the routed repair does. On t2 the gap lies in the route after the repair (13.0 to 8.5 ps at FF), and sign-off then read 8.50 ps, equal to the flow.
+     - b1 at 9 ps: 9.0 ps after the repair, 5.7 ps after the route. t3 at 13 ps: open.
+   * - P2
+     - high
+     - A ``BUFx2`` behind a tap drives the tap's whole load, up to 96 clock pins, and its slew at SS can pass the limit.
+     - None needed on this tree: each tap drives one or two buffers of its first tree level.
+     - b1: 38 delay cells behind taps, one or two loads each, worst output slew 19.2 ps at SS.
+   * - P3
+     - high
+     - Nothing after the balance's route acts on timing, so the route's error on the changed clock nets can take setup or hold under the margin unseen.
+     - The stage reports setup, hold and slew at SS and FF on its routed extraction, and ``make tap_spread`` measures the window and the SRAM advance on sign-off's parasitics; sign-off's slack and the hold goal judge the result. No swap after the route yet.
+     - b1: setup +4.7 ps at SS after the route. Open: a fix by flavour swaps after the route, if t3's sign-off needs one.
+   * - P4
+     - medium
+     - The floors are design-wide, so a change can take many endpoints from 12 ps down to just over 3 ps, which the repair must then restore, with cells that the area budget does not count.
+     - None yet. The stage reports its cells and area (79 cells, 6.87 um2 on b1, inside the 8.0 um2 share).
+     - Open.
+   * - P5
+     - medium
+     - A scan hop between taps that the balance delays differently loses hold in ``shift`` only.
+     - The stage loads the functional SDC with ``scan_en`` and ``test_mode`` free, as the routed repair does, so shift paths are timed and repaired with the functional ones.
+     - Sign-off hold in ``shift`` on t3: open.
+   * - P6
+     - medium
+     - The reduced revision's ECO can make one tap later than all others, and the balance then delays every other tap, beyond the 22 cells of its share.
+     - The pull-in step takes a tree-stage delay cell out of the latest tap where timing allows.
+     - s1: the reduced revision's input spread was 43.8 ps, as the base's, and its balance added 89 cells (7.68 um2). Open: the reduced revision of t3.
+   * - P7
+     - medium
+     - The advance is a mean over the input registers at SS, so one early register tap can sit ahead of its SRAM at FF, where hold at the SRAM inputs is tightest.
+     - None in the stage. Sign-off times hold at every SRAM input at FF.
+     - t2: worst FF hold +8.50 ps at an SRAM input (``u_sums`` ``din0[3]``). Open for t3.
+   * - P8
+     - medium
+     - The window is aimed at SS; wire delay scales less from SS to FF than a cell does, so a tap inside the window at SS can fall outside it at FF.
+     - None in the stage; it measures both corners.
+     - b1: 22.4 ps at SS, 19.8 ps at FF.
+   * - P9
+     - medium
+     - New cells in a routed database can push routed neighbours, clock sinks among them.
+     - Every cell that the balance did not add or resize is locked during legalization, fillers go before and come back after the route, and the reduced revision's moved-cell share is measured on its final database.
+     - ``make strip_check`` (moves) on t3: open.
+   * - P10
+     - low
+     - Faster flavours from the balance and its repair can take the SLVT share over 35% after the threshold swap.
+     - ``make check_layout`` measures the share on the final database.
+     - t3: open.
+   * - P11
+     - low
+     - The balance moves an SRAM clock buffer's feed to another net of the tree, which the reduced revision's ECO (sizing and buffering only) does not allow.
+     - The reduced revision runs the balance with ``BALANCE_MACRO_MOVES=0``.
+     - s1 ran before the fix and moved 18 feeds; t3's reduced revision: open.
+   * - P12
+     - low
+     - A spare flop used later as a state bit keeps its prefix, so the scan checks skip a functional flop off every chain.
+     - None yet. A change that uses a spare clears its ``dont_touch``, which ``check_spares.py`` reports as a fault until the plan lists the used cell.
+     - Open.

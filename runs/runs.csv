@@ -30,3 +30,8 @@ strip-6,sbt_engine_strip,cut from run9's base in the same make: SIGNOFF PASS 29 
 t1,sbt_engine,global route: band-margin grid and tree-stage clock slew repair without spares (4 threads),-34.9,-129.2,13.5,0,not run,45360,,,runs/release-1-1-flow.rst
 t2,sbt_engine,global route: t1's changes with spares (8 threads); setup lost after the hold repair's legalization,-121.3,-950.5,-10.4,0,not run,45360,8736,57712,runs/release-1-1-flow.rst
 w10,sbt_engine,clean rebuild of e2fc422 (release 1.0) to GDS for reference and as a routed database for the repair and views work; not signed off,,,,,,45360,,,runs/release-1-1-flow.rst
+t2-route,sbt_engine,t2 to GDS with the routed repair keeping unchanged wires (56591 kept; 616 rerouted); signoff --only timing: electrical fails on 49 pins of one u_csr_agent net,11.1,0,8.5,0,0,45360,,,runs/release-1-1-route.rst
+e1,sbt_engine,routed repair session alone on t2's route with slew groups: 0 slew violations after the repair; route not run,10.3,0,13.0,,not run,45360,,,runs/release-1-1-route.rst
+b1,sbt_engine,post-route clock balance on t2 (hold margin 9): tap spread 22.4 ps SS and 19.8 ps FF; signoff --only timing: slack and clocks pass,4.7,0,8.5,0,0,45360,,,runs/release-1-1-route.rst
+b2,sbt_engine,balance session alone with the pull-in of the latest tap: refused by the timing floors; diagnostic of delay behind the price SRAM taps; stopped,,,,,not run,45360,,,runs/release-1-1-route.rst
+s1,sbt_engine_strip,reduced revision cut from t2 with kept wires (54973 kept; 2391 rerouted; 0 violations); stopped in the balance's route,10.4,0,8.5,0,0,41268,,,runs/release-1-1-route.rst

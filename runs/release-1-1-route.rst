@@ -1,0 +1,142 @@
+Release 1.1: the routed stages
+==============================
+
+This record covers the routed stages of release 1.1 before its recording run: t2's detailed route and routed repair, a sign-off timing run on t2's routed base, and stage runs on copies of t2's databases that tried the post-route clock balance (b1), the routed repair's slew groups (e1) and the reduced revision's route with kept wires (s1).
+Each stage run read t2's databases and the working tree of the time, with every detailed route behind one lock (``ROUTE_LOCK``), so that no two ran at once.
+t3 is the first full run of release 1.1 from placement on, started from the working tree once the routed repair's changes were written.
+
+t2: detailed route and routed repair
+------------------------------------
+
+t2 (``runs/release-1-1-flow.rst``) went on from its global route to GDS with the routed repair that keeps unchanged wires (``flow/eco_repair.tcl``, commit ``bcd9ff3`` less its slew groups, at a hold margin of 10 ps).
+Its global route had ended at -121.3 ps at SS; the detailed route and the routed repair took it back (``logs/5_4_eco_repair.log``, ``logs/5_4_eco_route.log``, ``logs/5_5_eco_vt.log``):
+
+::
+
+   stage                      setup SS   hold SS   hold FF   slew misses
+   routed repair input        -137.1     +15.3     -11.1     362
+   after the repair           +10.3      +15.3     +13.0     131
+   after its detailed route    +2.4      +16.0      +8.5     133
+   after the threshold swap   +11.1      +11.4      +8.5      49
+
+The repair added 229 cells and resized 43, with the 1,469 clock nets held; 331 nets lost their wires and 560 went to the router.
+Its detailed route read 3,637 violations after the first pass, 120 after the second and none after the sixth, in 26 minutes on 8 threads, at 28.6 GB:
+
+::
+
+   eco routed nets to route 560, kept 56647, rules held off 172
+   eco routed nets kept 56591 rerouted 616
+   eco routed nets rerouted asked 560 unasked 56
+
+Release 1.0's routed repair had stalled at 579 markers with the old wires kept.
+The cause is the kept nets with a non-default rule (the trunk's double spacing, the tree's root nets): the router reads a kept wire back without the taper that it gave the wire at its pins, so the wire reads as too close to the rails and pins, and the router cannot clear those markers.
+The stage now takes the rule off every kept net for the route and gives it back after; a net without wires keeps its rule and is routed with it.
+No DRT-1231 stop occurred on t2, so the restart on pins without access did not run.
+
+Sign-off timing on t2
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/sbt_engine.toml --only timing`` on t2's routed base (folder ``so_timing``) passed slack, clocks, corners, parasitics, sdc, constrained and exceptions, and failed electrical:
+
+::
+
+   setup/func/SS   +11.06 ps  u_merge/g_lane[0].u_fifo/read_slot[7] to u_merge/trig_data[5]
+   hold/func/SS    +10.73 ps  scan_in[5] to g_lane[3].u_lane/ac_bank_fair[9]/SI
+   hold/func/TT    +10.53 ps  scan_in[5] to g_lane[3].u_lane/ac_bank_fair[9]/SI
+   hold/func/FF     +8.50 ps  g_lane[2].u_lane/sum_spread[3] to g_lane[2].u_lane/g_bank[0].u_sums/u_sram/din0[3]
+   slew/func/TT    43.5 ps at most (limit 60), 0 of 11,397 clock pins over
+   port_skew/func/SS/clk_csr  3.4 ps (149 port registers)
+   port_skew/func/SS/clk     26.1 ps (limit 45.5)
+   fail slew/func/SS: 49 pins over; worst u_csr_agent/_2142_/B 0.3347 ns (at most 0.32)
+
+So t2 holds at least 8.5 ps of hold at every corner in both modes, against the 6 ps goal, with the routed repair leaving the clock nets to the tree: the ``clk_csr`` port registers sit within 3.4 ps of their mean, against 1.0's two leaves about 14 ps apart.
+The ``clk_csr`` port's own net, which the tree stage left at 79.9 ps at SS (design review R1), gives no clock pin over sign-off's 60 ps at TT.
+
+The 49 slew misses are loads of one net in ``u_csr_agent``: placement's ``BUFx24`` drove 130 loads, and the routed repair's slew step put one ``BUFx4`` halfway to all 130, then a second one behind it.
+That step now cuts a net of more than ``ECO_SLEW_GROUP`` (24) loads into groups along the longer side of their box, each with a buffer at its centre.
+e1 ran the routed repair's repair session alone on t2's ``5_3_fillcell.odb`` and its extraction: the net got six buffers of 21 to 22 loads, and the repair ended with no slew violation (131 before), setup +10.3 ps at SS and hold +13.0 ps at FF (margin 13 ps).
+e1's detailed route was stopped unstarted, to keep the lock for t3.
+
+b1: the clock balance after the last route
+------------------------------------------
+
+b1 ran the new stage (``make clock_balance``, commit ``1c270ab`` before its pull-in and at a hold margin of 9 ps) on t2's threshold-swapped database, with the stage's own extraction.
+Its taps and macros at SS, from the stage's log and its measurement on the routed result (``logs/5_7_clock_balance*.log``):
+
+::
+
+   step                     tap means (ps)     spread   taps > 20 ps early   SRAMs behind
+   input                    332.4 to 375.9     43.5     38                   18 of 21
+   taps tuned               350.8 to 373.5     22.7      2                   20 of 21
+   macros tuned             345.0 to 373.5     28.6      3                    8 of 21
+   second pass              351.1 to 373.5     22.4      1                    9 of 21
+   routed, SS               351.1 to 373.5     22.4      1                   macro advance -28.4 to 20.0
+   routed, FF               213.4 to 233.2     19.8      0                   macro advance -16.9 to 11.2
+
+The stage added 79 cells (6.87 um2), swapped 91 and moved 19 macro feeds; 78 nets lost their wires and 157 went to the router, which read 366, 124, 142, 5 and then no violations:
+
+::
+
+   balance routed nets kept 57049 rerouted 237
+   balance routed nets rerouted asked 157 unasked 80
+   balance routed slow setup wns 4.7 ps tns 0.0 ps
+   balance routed slow hold wns 11.3 ps tns 0.0 ps
+   balance routed fast hold wns 5.7 ps tns 0.0 ps
+
+The repair had left FF hold at 9.0 ps, and the route of the changed nets took 3.3 ps of it, so 5.7 ps stood under the 6 ps goal in the flow's extraction.
+The stage's hold margin is now 13 ps, as the routed repair's (design review P1).
+``signoff run --only timing`` on b1's finished database (folder ``so_timing``) read better than the flow:
+
+::
+
+   setup/func/SS   +4.66 ps   u_front/u_queue/pop_q to u_fanout/g_bank[0].g_half[0].u_sram/u_ram/ce_in
+   hold/func/SS   +13.10 ps
+   hold/func/TT   +13.66 ps
+   hold/func/FF    +8.49 ps   u_front/in_data_q[60] to u_front/u_pointer/u_ram/addr_in[4]
+   port_skew/func/SS/clk      17.5 ps (t2: 26.1)
+   slew/func/TT    43.5 ps at most, 0 of 11,397 clock pins over 60
+
+Electrical failed on the same 49 pins as t2, since b1's routed repair predates the slew groups.
+The 38 delay cells behind taps each drive one or two inputs of the tap's first tree level, and their worst output slew on the stage's extraction is 19.2 ps at SS, so a ``BUFx2`` there does not load the tap's registers (P2).
+
+The window stays 2.4 ps open at SS because of two ends that timing holds in place.
+``clkbuf_tap_48`` and ``clkbuf_tap_46`` (351.1 and 352.2 ps) take no delay cell, because each also clocks a price SRAM, whose own buffer hangs on the tap's tree, so a cell behind the tap delays the SRAM with its registers.
+A diagnostic session on b2's input put one ``BUFx2`` behind each in turn:
+
+::
+
+   before                      setup SS +11.1   hold SS +11.4   hold FF +8.5
+   BUFx2 behind clkbuf_tap_48  setup SS  +1.8   hold FF +1.7
+     setup: u_front/g_price[0].u_sram/u_sram/dout1[36] to u_front/ch_price_q[10]/D
+     hold:  u_front/in_data_q[56]/QN to u_front/g_price[0].u_sram/u_sram/addr1[1]
+   and behind clkbuf_tap_46    setup SS  -7.9
+     setup: u_front/g_price[1].u_sram/u_sram/dout1[11] to u_front/ch_price_q[10]/D
+
+The later SRAM clock takes setup from its read path into the change register and hold from its address inputs, so both floors refuse the cell.
+At the other end, ``clkbuf_tap_67`` (373.5 ps) carries three of the tree stage's delay cells.
+b2 ran the stage session again with a pull-in step that takes such a cell out of the latest tap: without it ``clkbuf_tap_67`` read 355.5 ps, but the floors refused that change too.
+So the three attempts of the release (the tree stage's balance, which left 43.5 ps on the route; the post-route balance, 22.4 ps; its pull-in of the latest tap, refused) end at 22.4 ps at SS and 19.8 ps at FF, and what limits them is that a delay behind a tap moves the SRAMs under it too. A delay below the SRAM's branch, on the register leaves only, is the next attempt and was not tried.
+The SRAMs left behind are the price SRAMs and the pointer SRAM (fed from the same taps) and four fan-out halves on ``clkbuf_tap_35`` and ``clkbuf_tap_38``, whose feeds cannot move above the tap's own net.
+
+s1: the reduced revision with kept wires
+----------------------------------------
+
+s1 cut the reduced revision from t2's routed base with the working tree of commit ``39b3964`` on 4 threads.
+Its route kept the base's wires on every net whose pins did not change:
+
+::
+
+   strip routed nets to route 2301, kept 55063, rules held off 171
+   strip routed nets kept 54973 rerouted 2391
+   strip routed nets rerouted asked 2301 unasked 90
+
+The router read 3,724 violations after its first pass, 328 after the second and none after the eighth, in 46 minutes.
+The threshold swap then read setup +10.4 ps at SS and hold +10.1 ps at SS and +8.5 ps at FF.
+The reduced revision's balance started from the same spread as the base (43.8 ps) and reached 22.7 ps, with 89 cells (7.68 um2), and s1 was stopped in the balance's route to free the lock for t3.
+That balance still moved 18 macro feeds, which the reduced revision's ECO may not do (P11); the stage now leaves them in place there.
+
+t3
+--
+
+t3 is the first full run of release 1.1, ``make signoff NUM_CORES=8`` in a copy of the working tree, every detailed route behind the lock.
+Its stages up to global route ran from the tree of commit ``bcd9ff3`` and the rest from ``1c270ab`` on; neither changes an input of those stages.
