@@ -306,7 +306,7 @@ No run of release 1.1 has gone past global route, so every "open" below waits fo
    * - S2
      - high
      - 2% of spares would leave about 100 um2 of the reduced revision's room under 55% for hold and balance cells.
-     - A joint area budget in the specification (Room for late cells): 63.4 um2 of spares, 7.3 um2 of hold cells and 8.0 um2 of balance cells.
+     - A joint area budget in the specification (Room for late cells): 63.4 um2 of spares, 7.3 um2 of hold cells and 11.0 um2 of cells of the post-route balance (8.0 um2 before b2 measured it).
      - Open: ``make strip_check`` on the first full run.
    * - S3
      - medium
@@ -426,7 +426,7 @@ The specification's post-route clock balance, the spare flops' exceptions to the
    * - P4
      - medium
      - The floors are design-wide, so a change can take many endpoints from 12 ps down to just over 3 ps, which the repair must then restore, with cells that the area budget does not count.
-     - None yet. The stage reports its cells and area (79 cells, 6.87 um2 on b1, inside the 8.0 um2 share).
+     - None yet. The stage reports its cells and area: 79 cells (6.87 um2) on b1 and 130 (10.59 um2) on b2 with the hold margin at 13 ps, so the share is now 11.0 um2.
      - Open.
    * - P5
      - medium

@@ -463,7 +463,8 @@ The registers on port paths (the IN and OUT columns) must stay within 30 ps of t
 The router moves clock wires like any others, so the tree is balanced once more after the last route of each revision, on that revision's own extraction (``flow/clock_post_balance.tcl``).
 It runs after the threshold swap, whose flavour changes need no route, so that its route is the revision's last and its repair the last change to timing.
 
-- Taps more than 16 ps (the window less a 4 ps guard) before the latest tap's mean get ``BUFx2`` delay cells behind their output, aiming at the middle of the window, and the tap, its delay cells and its tree buffers above the leaves are then swapped one flavour at a time towards that aim.
+- Taps more than 16 ps (the window less a 4 ps guard) before the latest tap's mean get ``BUFx2`` delay cells behind their output, aiming at the middle of the window, and the tap, its delay cells and its tree buffers above the leaves are then swapped one flavour at a time towards that aim. An SRAM whose clock buffer hangs on such a tap's tree is fed from the tap's own output, ahead of the delay cells, so that it is not delayed with its input registers (not in the reduced revision).
+- Where the window is still open, the tree stage's delay cell in front of the latest tap is taken out, if timing allows.
 - Each macro whose advance over its input registers is under 12 ps first gets a faster flavour of its clock buffer; where that is not enough, a ``BUFx8`` of its own moves its feed up the tap's tree one net at a time, never onto the trunk, and delay cells in front of the clock buffer take back what a move gave too much.
 - A change stands only while setup at SS keeps the lesser of its value at the start and 5 ps, and hold at SS and FF the lesser of its value at the start and 3 ps. Setup and hold are then repaired at 5 ps and 9 ps margins with every clock net held, which gives back the 6 ps that the block keeps for the top and 3 ps for sign-off's extraction.
 - Only the nets whose pins changed are routed again, around all other wires, and the stage measures the tap spread and the macros' advance at SS and FF on its own extraction. ``make tap_spread`` measures them again on sign-off's parasitics.
@@ -805,14 +806,14 @@ The reduced revision sets the room, since every cell added to the base is in it 
      - 100 ``BUFx2``
      - 7.3
      - 0.02
-   * - Delay cells of the tap balance after the last route
-     - 110 ``BUFx2``
-     - 8.0
-     - 0.02
+   * - Cells of the clock balance after the last route, with its repair
+     - 150, mostly ``BUFx2``
+     - 11.0
+     - 0.03
    * - Left
      -
-     - 208.3
-     - 0.53
+     - 205.3
+     - 0.52
    * - Total
      -
      - 287.0
@@ -828,8 +829,9 @@ We allow 100, which also covers the few register port inputs of the reduced revi
 
 The delay share follows from run7's routed tap spread (*Tap spread on the routed databases*, Run7): 44 of the 71 taps lie more than 20 ps before the latest at SS and the spread is 47.3 ps, so with one ``BUFx2`` a 16 ps step a tap needs at most two, 88 cells on the base.
 The reduced revision's taps stay within 2 ps of the base's, and we allow 22 cells for its own balance.
+The balance on t2's routed base, with its hold repair at 13 ps, added 130 cells of 10.59 um2 (b2, *Release 1.1: the routed stages*), so the share is 150 cells and 11.0 um2.
 
-With every share spent, the base reads 49.22% + 78.7 / 43,394 = 49.40% and the reduced revision 54.27% + 78.7 / 39,358 = 54.47%, inside 49% +/- 1 and 54% +/- 1.
+With every share spent, the base reads 49.22% + 81.7 / 43,394 = 49.41% and the reduced revision 54.27% + 81.7 / 39,358 = 54.48%, inside 49% +/- 1 and 54% +/- 1.
 
 Port budgets inside the block
 =============================

@@ -305,7 +305,7 @@ proc balance_remove_buffer {inst} {
 # is more than half a cell short of aim (sense 1) or over it (sense -1).
 # Each cell is measured on a placement estimate of its nets, and the last
 # one is taken out again when timing does not hold with it.
-proc balance_chain {pin name measure aim sense} {
+proc balance_chain {pin name measure aim sense {after ""}} {
   set block [ord::get_db_block]
   set cells {}
   set value [{*}$measure]
@@ -320,8 +320,18 @@ proc balance_chain {pin name measure aim sense} {
         -location $location -buffer_name clkdelay_post_${name}_ -net_name clknet_post_${name}_]
     }
     set inst [$block findInst [get_full_name $buffer]]
+    set moved {}
+    if {$after ne ""} {
+      set moved [{*}$after $inst]
+    }
     set trial [{*}$measure]
     if {![balance_timing_holds]} {
+      foreach pair $moved {
+        lassign $pair input feed
+        $input disconnect
+        $input connect $feed
+        est::estimate_parasitic_net [sta::find_net [$feed getName]]
+      }
       balance_remove_buffer $inst
       break
     }
@@ -330,6 +340,39 @@ proc balance_chain {pin name measure aim sense} {
     lappend cells $inst
   }
   return $cells
+}
+
+# A delay cell behind a tap would delay the SRAMs under it with its
+# registers: on t2 one BUFx2 behind clkbuf_tap_48 took setup from the price
+# SRAM's read path and hold from its address inputs. Each such SRAM's clock
+# buffer is therefore fed from the tap's own output, ahead of the new cell,
+# and goes back with the cell when timing does not hold. Only in the first
+# pass, before the macros have cells of their own.
+set ::lifted 0
+proc balance_lift_macros {tap_inst inst} {
+  if {!$::env(BALANCE_MACRO_MOVES) || $::macros_tuned} {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set top [[$tap_inst findITerm Y] getNet]
+  set below [lmap net [sbt_tree_nets [[$inst findITerm Y] getNet]] {$net getName}]
+  set moved {}
+  dict for {macro entry} $::macros {
+    set input [[$block findInst [dict get $entry buffer]] findITerm A]
+    set feed [$input getNet]
+    if {[lsearch -exact $below [$feed getName]] < 0} {
+      continue
+    }
+    $input disconnect
+    $input connect $top
+    est::estimate_parasitic_net [sta::find_net [$feed getName]]
+    lappend moved [list $input $feed]
+  }
+  if {[llength $moved] > 0} {
+    est::estimate_parasitic_net [sta::find_net [$top getName]]
+    incr ::lifted [llength $moved]
+  }
+  return $moved
 }
 
 # Tree buffers of a tap above its leaves. Leaf buffers and clock gates keep
@@ -387,7 +430,8 @@ proc balance_tap_pass {} {
     set tap_inst [[ord::get_db_block] findInst $tap]
     set chain {}
     if {$mean < $::limit} {
-      set chain [balance_chain [$tap_inst findITerm Y] $tap [list balance_tap_mean $tap slow] $::aim 1]
+      set chain [balance_chain [$tap_inst findITerm Y] $tap [list balance_tap_mean $tap slow] $::aim 1 \
+        [list balance_lift_macros $tap_inst]]
       dict lappend ::chains $tap {*}$chain
     }
     set chain_cells [expr {[dict exists $::chains $tap] ? [dict get $::chains $tap] : {}}]
@@ -396,8 +440,10 @@ proc balance_tap_pass {} {
     puts [format "balance %s: %.1f to %.1f ps, %d delay cells" $tap $mean $final [llength $chain]]
   }
 }
+set ::macros_tuned 0
 balance_tap_pass
 set means [balance_summary taps]
+puts "balance macro feeds lifted $::lifted"
 
 # LATE TAPS PULLED IN
 # The tree stage chose each tap's delay cells on the clock nets routed
@@ -604,6 +650,7 @@ proc balance_macro {macro} {
 }
 
 set ::resized 0
+set ::macros_tuned 1
 balance_retime
 foreach macro [dict keys $macros] {
   dict set macros $macro own ""

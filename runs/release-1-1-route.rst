@@ -115,7 +115,22 @@ A diagnostic session on b2's input put one ``BUFx2`` behind each in turn:
 The later SRAM clock takes setup from its read path into the change register and hold from its address inputs, so both floors refuse the cell.
 At the other end, ``clkbuf_tap_67`` (373.5 ps) carries three of the tree stage's delay cells.
 b2 ran the stage session again with a pull-in step that takes such a cell out of the latest tap: without it ``clkbuf_tap_67`` read 355.5 ps, but the floors refused that change too.
-So the three attempts of the release (the tree stage's balance, which left 43.5 ps on the route; the post-route balance, 22.4 ps; its pull-in of the latest tap, refused) end at 22.4 ps at SS and 19.8 ps at FF, and what limits them is that a delay behind a tap moves the SRAMs under it too. A delay below the SRAM's branch, on the register leaves only, is the next attempt and was not tried.
+So three attempts (the tree stage's balance, which left 43.5 ps on the route; the post-route balance, 22.4 ps; its pull-in of the latest tap, refused) ended at 22.4 ps at SS and 19.8 ps at FF, because a delay behind a tap moves the SRAMs under it too.
+
+A fourth attempt feeds each SRAM's clock buffer from the tap's own output, ahead of the tap's new delay cell, and puts it back with the cell if timing does not hold (first pass only, not in the reduced revision).
+b2 ran the stage session with it on the same input, at the hold margin of 13 ps:
+
+::
+
+   step                     tap means (ps)     spread   taps > 20 ps early   SRAMs behind
+   input                    332.4 to 375.9     43.5     38                   18 of 21
+   taps tuned, 16 feeds     354.5 to 373.5     19.0      0                   14 of 21
+   macros tuned             347.3 to 373.5     26.2      1                    4 of 21
+   second pass              358.0 to 373.5     15.5      0                    4 of 21
+   repaired                 setup SS +6.2 ps, hold SS +17.6 ps, hold FF +13.0 ps
+
+It added 130 cells (10.59 um2) and left 262 nets to route; its route was not run, since the lock served t3, so the window and the advance on routed wires come with t3.
+The four SRAMs still behind are fan-out halves (``u_fanout`` banks 2 and 3), 8 to 19 ps behind their input registers at SS.
 The SRAMs left behind are the price SRAMs and the pointer SRAM (fed from the same taps) and four fan-out halves on ``clkbuf_tap_35`` and ``clkbuf_tap_38``, whose feeds cannot move above the tap's own net.
 
 s1: the reduced revision with kept wires
