@@ -327,17 +327,17 @@ No run of release 1.1 has gone past global route, so every "open" below waits fo
      - high
      - The ``clk_csr`` port's own net ends the tree stage at 79.9 ps at SS on ``clkbuf_0_clk_csr/A`` (t2) and has no cell to resize, while the routed repair no longer repairs clock drivers.
      - A root buffer beside the ``clk_csr`` pin with repeaters, as ``clk`` has.
-     - Open. Release 1.0 signed off with this net (clock-pin slew 43.4 ps at TT at the registers).
+     - Sign-off timing on t2's routed base: clock-pin slew 43.5 ps at TT (limit 60), ``clk_csr`` port registers 3.4 ps from their mean; no repeater was added. The full run (t3) is open.
    * - R2
      - high
      - A net whose slew the route raises by 1.32 (``clknet_1_0__leaf_clknet_tap_15`` on w10) can leave the tree stage under 55 ps and read about 72 ps at SS routed, with no routed clock-slew step left.
      - ``make check_clock_slew`` in ``make signoff`` measures every clock-tree pin where a mode SDC sets a limit. A resize-only routed pass is to be decided on the first routed figures.
-     - Open: sign-off's clock-pin slew on the full run.
+     - Sign-off timing on t2 and on b1 (after the post-route balance): 43.5 ps at TT, 0 of 11,397 clock pins over 60 ps. The full run is open.
    * - R3
      - high
      - A tap balance after the routed hold repair delays capture taps and can take up to 32 ps at SS of the hold that the repair left.
-     - The balance runs on the routed database before the final hold repair, or repairs hold after itself. To be written into the specification with the balance.
-     - Open: sign-off hold of at least 6 ps on the full run.
+     - The balance repairs setup and hold after itself (5 and 13 ps), as the specification's Clocks section now states.
+     - b1 (hold margin 9 ps): sign-off hold +8.49 ps at FF after the balance. The full run at 13 ps is open.
    * - R4
      - high
      - The specification reads the utilization limit as 54% +/- 1 in one place and "within 54%" in another, and takes the macro area as 11,964 um2 in one formula and 11,986 um2 in the outline table. Under a +/- 0.5 window the reduced revision's room would be 90 um2.
@@ -347,7 +347,7 @@ No run of release 1.1 has gone past global route, so every "open" below waits fo
      - medium
      - A spare flop on a gate copy's leaf, used later as a valid bit, misses the clearing edge of a reset whenever the gate is closed.
      - The specification tells a change to move such a flop's clock to a buffer's leaf. A trial restricted to buffer leaves put the farthest spare 81.1 um from its leaf, against 60.8 um with gate leaves allowed, so it was not taken.
-     - Open: ``check_spares.py`` does not yet list the spares on gated leaves.
+     - ``check_spares.py`` item ``clocks`` names every spare flop under a clock gate (46 of 79 on t2's routed base).
    * - R6
      - medium
      - The reduced revision's ECO moves ``clk_csr`` leaf buffers and port registers after the only clock slew repair.
