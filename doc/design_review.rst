@@ -341,7 +341,7 @@ No run of release 1.1 has gone past global route, so every "open" below waits fo
    * - R4
      - high
      - The specification reads the utilization limit as 54% +/- 1 in one place and "within 54%" in another, and takes the macro area as 11,964 um2 in one formula and 11,986 um2 in the outline table. Under a +/- 0.5 window the reduced revision's room would be 90 um2.
-     - The limits give 54% +/- 1 (``make strip_check`` uses a tolerance of 1) and ``check_layout.py`` measures the macros from the database. The wording is to be made one.
+     - The limits give 54% +/- 1 (``make strip_check`` uses a tolerance of 1) and ``check_layout.py`` measures the macros from the database. The specification now reads 54% +/- 1 in both places and holds one macro area, 11,964 um2.
      - ``make strip_check`` on the full run.
    * - R5
      - medium
@@ -381,13 +381,13 @@ No run of release 1.1 has gone past global route, so every "open" below waits fo
    * - R12
      - low
      - Spare flops break the plan's rules for gate groups (24 within 30 um), taps (96 pins) and the list of flops off the chains.
-     - To be stated as exceptions in the specification.
-     - Open.
+     - Stated as exceptions in the specification (Spare cells, Insertion and protection).
+     - The specification.
    * - R13
      - low
      - Figures disagree: 2,108 hold buffers in the specification's budget against 661 inserted by w10's global-route hold repair, and 87 taps and 388 delay cells against 88 and 500 for spare flops left on ``clk``, which were two different trials.
-     - To be reconciled from the logs.
-     - Open.
+     - The hold share now counts the cells named ``hold`` in w10's databases: none after the tree stage, 3,315 after global route (whose RSZ-0032 line reads 661), 3,372 at the end. The tap and delay counts of the spare trials are left as recorded.
+     - w10's databases, counted by instance name.
    * - R14
      - low
      - The tree stage's tap balance ends 23.9 ps (t1) and 24.7 ps (t2) apart, outside its 20 ps window, because its later rounds add no cell.
