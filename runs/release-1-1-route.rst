@@ -155,3 +155,30 @@ t3
 
 t3 is the first full run of release 1.1, ``make signoff NUM_CORES=8`` in a copy of the working tree, every detailed route behind the lock.
 Its stages up to global route ran from the tree of commit ``bcd9ff3`` and the rest from ``1c270ab`` on; neither changes an input of those stages.
+
+t3's stages up to global route repeat t2's exactly (the routed repair read the same input: setup -137.1 ps at SS, hold -11.1 ps at FF, 362 slew misses), so t2's record of those stages stands for t3.
+Its routed repair with the slew groups, then its threshold swap:
+
+::
+
+   eco repaired slow setup wns 10.3 ps, fast hold wns 13.0 ps, slew violations 0
+   eco routed nets kept 56587 rerouted 624
+   eco routed nets rerouted asked 564 unasked 60
+   eco routed slow setup wns 1.6 ps, slow hold 15.9 ps, fast hold 8.8 ps, slew violations 1
+   eco vt swapped slow setup wns 11.1 ps, slow hold 10.1 ps, fast hold 8.8 ps, slew violations 0
+   eco vt cells swapped 5
+
+t3's clock balance (commit ``bd1619a``'s stage, hold margin 13 ps):
+
+::
+
+   step                     tap means (ps)     spread   taps > 20 ps early   SRAMs behind
+   input                    332.4 to 376.0     43.6     38                   18 of 21
+   taps tuned, 16 feeds     354.6 to 373.6     19.1      0                   14 of 21
+   macros tuned             347.3 to 373.6     26.3      2                   10 of 21
+   second pass              354.4 to 373.6     19.3      0                   14 of 21
+   repaired                 setup SS +7.1 ps, hold SS +14.7 ps, hold FF +13.0 ps, no slew miss
+
+It added 191 cells (13.92 um2), more than the 11.0 um2 share that b2 gave, and left 384 nets to route.
+The second pass lost what the macro step had gained: the lanes' state and sums SRAMs and six fan-out halves ended 6.7 to 28.5 ps behind their input registers, while the price and pointer SRAMs ended 21 to 34 ps ahead.
+Its route stopped once on a pin without an access point on a kept net (DRT-1231 at ``u_merge/g_lane[1].u_fifo/g_slot[3].stored[6]/D``), and the stage unrouted that net, listed the pin in ``5_7_clock_balance_access.txt`` and started the route again.
