@@ -182,3 +182,6 @@ t3's clock balance (commit ``bd1619a``'s stage, hold margin 13 ps):
 It added 191 cells (13.92 um2), more than the 11.0 um2 share that b2 gave, and left 384 nets to route.
 The second pass lost what the macro step had gained: the lanes' state and sums SRAMs and six fan-out halves ended 6.7 to 28.5 ps behind their input registers, while the price and pointer SRAMs ended 21 to 34 ps ahead.
 Its route stopped once on a pin without an access point on a kept net (DRT-1231 at ``u_merge/g_lane[1].u_fifo/g_slot[3].stored[6]/D``), and the stage unrouted that net, listed the pin in ``5_7_clock_balance_access.txt`` and started the route again.
+The second attempt stopped the same way on another register pin nearby (``u_merge/g_lane[0].u_fifo/g_slot[5].stored[6]/SI``), and a third attempt was running when this record was written, each attempt costing about 12 minutes on 8 threads.
+The stage gives up after four attempts, so one pin-access analysis ahead of the router that unroutes every kept net with a bare pin at once is the next change; it has not been run.
+Nothing of t3 after its clock balance (the finishing stage, sign-off, the tap spread on sign-off's parasitics, the reduced revision and the views) exists yet.
