@@ -225,6 +225,13 @@ proc balance_timing_holds {} {
         && [balance_worst fast min] >= $::hold_floor_fast}
 }
 
+# The slacks that refused a change, for the log.
+proc balance_refusal {} {
+  format "setup slow %.1f ps, hold slow %.1f ps, hold fast %.1f ps against floors %.1f, %.1f and %.1f ps" \
+    [balance_worst slow max] [balance_worst slow min] [balance_worst fast min] $::setup_floor \
+    $::hold_floor_slow $::hold_floor_fast
+}
+
 eco_report input balance
 set ::setup_floor [expr {min([balance_worst slow max], $::env(BALANCE_SETUP_MARGIN))}]
 set ::hold_floor_slow [expr {min([balance_worst slow min], $::env(BALANCE_HOLD_FLOOR))}]
@@ -562,6 +569,7 @@ proc balance_macro_up {macro} {
   set feed [$input getNet]
   set driver [[sbt_driver $feed] getInst]
   if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]] || [string match clkbuf_tap_* [$driver getName]]} {
+    puts "balance $macro: feed [$feed getName] is driven by [$driver getName], so it moves no further up"
     return 0
   }
   set upper [[$driver findITerm A] getNet]
@@ -577,6 +585,7 @@ proc balance_macro_up {macro} {
     $input connect $own_net
     balance_estimate [list $feed $upper $own_net]
     if {![balance_timing_holds]} {
+      puts "balance $macro: own buffer on [$upper getName] refused, [balance_refusal]"
       $input disconnect
       $input connect $feed
       odb::dbInst_destroy $own
@@ -592,6 +601,7 @@ proc balance_macro_up {macro} {
     sbt_place $own [sbt_free_point $x $y]
     balance_estimate [concat [list $feed] [balance_cell_nets $own]]
     if {![balance_timing_holds]} {
+      puts "balance $macro: own buffer's move onto [$upper getName] refused, [balance_refusal]"
       $input disconnect
       $input connect $feed
       $own setLocation {*}$place
@@ -657,6 +667,10 @@ foreach macro [dict keys $macros] {
   dict set macros $macro chain {}
   balance_macro $macro
 }
+# Measured on the extraction again, since trials that were taken back
+# leave their nets on placement estimates (t3 read 10 of 21 behind here
+# without it, and 14 after the second pass's retime).
+balance_retime
 set means [balance_summary macros]
 
 # SECOND PASS

@@ -190,6 +190,117 @@ proc eco_unroute_pins {names} {
   return $count
 }
 
+# PINS MET AT A ROUTING-CELL EDGE
+# DRT-1231 stops the router where a worker finds a net's wire ending inside
+# one of its pins but none of that pin's access points inside the worker's
+# box. A kept wire can end on a pin's M2 stub at the edge of a routing cell
+# (a gcell), where an earlier route's worker cut it, while the pin's access
+# point lies in the next cell: a worker whose box ends on that edge then
+# holds the wire's end and no access point. On t3's balance route both pins
+# that stopped the router (u_merge FIFO flops, D and SI) were of this kind,
+# and a search of the database before that route found 63 such pins on 63
+# nets. The access points are those of a pin access analysis of the
+# database as it goes into the route, as the router will find them. Each
+# kept net with a wire end inside one of its pins, on a gcell edge that its
+# preferred access point is not on, loses its wires and is routed again.
+proc eco_wire_points {wire} {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set points {}
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    set point [$path cget -point]
+    lappend points [list [[$path cget -layer] getName] [$point getX] [$point getY]]
+    while {[$paths getNextShape $path_shape]} {
+      set point [$path_shape cget -point]
+      lappend points [list [[$path_shape cget -layer] getName] [$point getX] [$point getY]]
+    }
+  }
+  return $points
+}
+
+proc eco_edge_contacts {} {
+  set block [ord::get_db_block]
+  pin_access
+  set grid [$block getGCellGrid]
+  set edges_x [dict create]
+  set edges_y [dict create]
+  foreach x [$grid getGridX] {
+    dict set edges_x $x 1
+  }
+  foreach y [$grid getGridY] {
+    dict set edges_y $y 1
+  }
+  if {[dict size $edges_x] < 2 || [dict size $edges_y] < 2} {
+    utl::error FLW 967 "The database has no gcell grid to check kept wires against."
+  }
+  set pins 0
+  set nets {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set points {}
+    set edge 0
+    foreach point [eco_wire_points $wire] {
+      lassign $point layer x y
+      if {$layer in {M1 M2}} {
+        lappend points $point
+        if {[dict exists $edges_x $x] || [dict exists $edges_y $y]} {
+          set edge 1
+        }
+      }
+    }
+    if {!$edge} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      lassign [$inst getLocation] inst_x inst_y
+      set prefs {}
+      foreach access [$iterm getPrefAccessPoints] {
+        lassign [$access getPoint] ap_x ap_y
+        lappend prefs [list [expr {$inst_x + $ap_x}] [expr {$inst_y + $ap_y}]]
+      }
+      set bare 0
+      foreach point $points {
+        lassign $point layer x y
+        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+          continue
+        }
+        if {[list $x $y] in $prefs} {
+          continue
+        }
+        if {[llength $prefs] == 0} {
+          set bare 1
+        }
+        foreach pref $prefs {
+          lassign $pref ap_x ap_y
+          if {([dict exists $edges_x $x] && $ap_x != $x) || ([dict exists $edges_y $y] && $ap_y != $y)} {
+            set bare 1
+          }
+        }
+      }
+      if {$bare} {
+        incr pins
+        if {[lindex $nets end] ne $net} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  return [list $pins [llength $nets]]
+}
+
 # Only nets without wires are routed, and the router may still move others.
 # It reads a kept wire back without the taper that it gave the wire at its
 # pins, so a kept net with a non-default rule (the trunk's double spacing,
@@ -211,6 +322,8 @@ proc eco_detailed_route {prefix stem access_file} {
     close $source
     puts "$prefix [eco_unroute_pins $known] nets unrouted for [llength $known] pins listed in $access_file"
   }
+  lassign [eco_edge_contacts] edge_pins edge_nets
+  puts "$prefix nets unrouted for pins met at a gcell edge $edge_nets, pins $edge_pins"
 
   set before [eco_wire_signatures]
   set asked [dict create]
