@@ -73,7 +73,7 @@ $(BUILD)/hash/route.sha: $(BUILD)/hash/grt.sha FORCE
 	@{ cat $<; $(call config_section,DETAILED ROUTE); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "detailed route inputs changed"; fi
 
-$(BUILD)/hash/final.sha: $(BUILD)/hash/clock_balance.sha FORCE
+$(BUILD)/hash/final.sha: $(BUILD)/hash/port_hold.sha FORCE
 	@{ cat $<; sha256sum $(FINAL_INPUTS); $(call config_section,FINISH); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "finishing inputs changed"; fi
 
@@ -129,9 +129,10 @@ $(BUILD)/5_route.odb: $(BUILD)/hash/route.sha | $(BUILD)/5_1_grt.odb
 include flow/eco_repair.mk
 include flow/eco_vt.mk
 include flow/clock_post_balance.mk
+include flow/port_hold.mk
 
 final: $(BUILD)/6_final.gds
-$(BUILD)/6_final.gds: $(BUILD)/hash/final.sha | $(BUILD)/5_7_clock_balance.odb
+$(BUILD)/6_final.gds: $(BUILD)/hash/final.sha | $(BUILD)/5_8_port_hold.odb
 	$(FLOW) clean_finish
 	$(FLOW) do-finish
 	$(FLOW) do-gds

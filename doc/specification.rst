@@ -466,8 +466,14 @@ It runs after the threshold swap, whose flavour changes need no route, so that i
 - Taps more than 16 ps (the window less a 4 ps guard) before the latest tap's mean get ``BUFx2`` delay cells behind their output, aiming at the middle of the window, and the tap, its delay cells and its tree buffers above the leaves are then swapped one flavour at a time towards that aim. An SRAM whose clock buffer hangs on such a tap's tree is fed from the tap's own output, ahead of the delay cells, so that it is not delayed with its input registers (not in the reduced revision).
 - Where the window is still open, the tree stage's delay cell in front of the latest tap is taken out, if timing allows.
 - Each macro whose advance over its input registers is under 12 ps first gets a faster flavour of its clock buffer; where that is not enough, a ``BUFx8`` of its own moves its feed up the tap's tree one net at a time, never onto the trunk, and delay cells in front of the clock buffer take back what a move gave too much.
-- A change stands only while setup at SS keeps the lesser of its value at the start and 5 ps, and hold at SS and FF the lesser of its value at the start and 3 ps. Setup and hold are then repaired at 5 ps and 9 ps margins with every clock net held, which gives back the 6 ps that the block keeps for the top and 3 ps for sign-off's extraction.
+- A change stands only while setup at SS keeps the lesser of its value at the start and 5 ps, and hold at SS and FF the lesser of its value at the start and 3 ps. Setup and hold are then repaired at 5 ps and 13 ps margins with every clock net held: on t2 the route after a repair at 13 ps left 8.5 ps at FF, and on t4 the balance's own route took 13.0 ps to 6.4 ps.
 - Only the nets whose pins changed are routed again, around all other wires, and the stage measures the tap spread and the macros' advance at SS and FF on its own extraction. ``make tap_spread`` measures them again on sign-off's parasitics.
+
+Hold at the input ports is then measured as sign-off measures it, and mended after the last route (``flow/port_hold.tcl``).
+The port budgets count from the register nearest the mean clock arrival; with both corners loaded, as in the flow's repairs, the SDC picks the register that is nearest at the worse corner, while sign-off loads one corner a session and picks the nearest at that corner.
+On t4 the two read 6.4 ps and 3.8 ps at FF at ``leg_data[33]``, with 7 input ports under 6 ps in sign-off, all captured by registers on ``clkbuf_tap_48``, which the balance had delayed.
+The stage therefore loads the fast corner alone, puts a ``BUFx2_ASAP7_75t_R`` in front of each register input whose hold from an input port is under 10 ps (at most two an input), and routes their nets around all other wires; on t4's balanced database that took 39 cells (2.84 um2) and the worst port from 3.8 ps to 10.3 ps before their route.
+These cells come out of the hold share of the area budget below.
 
 The tree's budget at SS:
 

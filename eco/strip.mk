@@ -105,8 +105,17 @@ $(STRIP_BUILD)/5_7_clock_balance.odb: $(STRIP_BUILD)/5_6_eco_hold.odb $(BALANCE_
 	cp -p $@ $(STRIP_BUILD)/5_route.odb
 	touch -r $@ $(STRIP_BUILD)/5_5_eco_vt.odb $(STRIP_BUILD)/5_6_eco_hold.odb
 
+# PORT HOLD
+# Hold at the input ports measured at FF alone and mended after the last
+# route, as on the base (flow/port_hold.mk): delay cells only, which the
+# ECO allows.
+$(STRIP_BUILD)/5_8_port_hold.odb: $(STRIP_BUILD)/5_7_clock_balance.odb $(PORT_HOLD_INPUTS)
+	$(call port_hold_steps,$(STRIP_FLOW),$(STRIP_BUILD),5_7_clock_balance.odb,5_7_clock_balance.spef,$(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)))
+	cp -p $@ $(STRIP_BUILD)/5_route.odb
+	touch -r $@ $(STRIP_BUILD)/5_5_eco_vt.odb $(STRIP_BUILD)/5_6_eco_hold.odb $(STRIP_BUILD)/5_7_clock_balance.odb
+
 # FINISHING AND GDS
-$(STRIP_BUILD)/6_final.gds: $(STRIP_BUILD)/5_7_clock_balance.odb
+$(STRIP_BUILD)/6_final.gds: $(STRIP_BUILD)/5_8_port_hold.odb
 	$(STRIP_FLOW) do-finish
 	$(STRIP_FLOW) do-gds
 

@@ -180,8 +180,30 @@ t3's clock balance (commit ``bd1619a``'s stage, hold margin 13 ps):
    repaired                 setup SS +7.1 ps, hold SS +14.7 ps, hold FF +13.0 ps, no slew miss
 
 It added 191 cells (13.92 um2), more than the 11.0 um2 share that b2 gave, and left 384 nets to route.
-The second pass lost what the macro step had gained: the lanes' state and sums SRAMs and six fan-out halves ended 6.7 to 28.5 ps behind their input registers, while the price and pointer SRAMs ended 21 to 34 ps ahead.
+The lanes' state and sums SRAMs and six fan-out halves ended 6.7 to 28.5 ps behind their input registers, while the price and pointer SRAMs ended 21 to 34 ps ahead.
+The row "macros tuned" is not a gain that the second pass lost: the stage measured it before reading the extraction again, with the nets of trials that it had taken back still on placement estimates, and each macro's own line in the log gives the same start and end in both passes, with no feed moved ("macro inputs moved 0").
+The stage of commit ``21cfc20`` reads the extraction again before that row and logs the slacks that refuse each feed move.
 Its route stopped once on a pin without an access point on a kept net (DRT-1231 at ``u_merge/g_lane[1].u_fifo/g_slot[3].stored[6]/D``), and the stage unrouted that net, listed the pin in ``5_7_clock_balance_access.txt`` and started the route again.
-The second attempt stopped the same way on another register pin nearby (``u_merge/g_lane[0].u_fifo/g_slot[5].stored[6]/SI``), and a third attempt was running when this record was written, each attempt costing about 12 minutes on 8 threads.
-The stage gives up after four attempts, so one pin-access analysis ahead of the router that unroutes every kept net with a bare pin at once is the next change; it has not been run.
-Nothing of t3 after its clock balance (the finishing stage, sign-off, the tap spread on sign-off's parasitics, the reduced revision and the views) exists yet.
+The second attempt stopped the same way on another register pin nearby (``u_merge/g_lane[0].u_fifo/g_slot[5].stored[6]/SI``), and a third attempt was running when the session that held t3 ended, which stopped it.
+Each attempt cost about 30 minutes on 8 threads: 6 minutes of pin access and two passes of 12 minutes each, since both stops came as the third pass began.
+Nothing of t3 after its clock balance exists.
+
+Pins met at a gcell edge
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router stops with DRT-1231 where a worker finds a net's wire ending inside one of its pins but none of that pin's access points inside the worker's box.
+Read from t3's balance input (``5_7_clock_balance_grt.odb``) after a pin access analysis of it, both stopped pins have a kept M2 wire that ends on the pin's M2 stub exactly on a gcell edge (x = 280,440 and 272,460 nm, both multiples of the 570 nm gcell), while the preferred access point lies 117 and 75 nm away in the next gcell:
+
+::
+
+   u_merge/g_lane[1].u_fifo/g_slot[3].stored[6]/D    wire end M2 (280440, 71937)   access point M1 (280557, 71937)
+   u_merge/g_lane[0].u_fifo/g_slot[5].stored[6]/SI   wire end M2 (272460, 108657)  access point M2 (272385, 108657)
+
+The access points of these pins are the same in t3's routed repair output (``5_4_eco.odb``), so these ends were not left by a changed analysis; they lie on a gcell edge, where a worker's box can end.
+A worker of the third pass, whose box ends on that edge, then holds the wire's end and no access point.
+Over the whole input, 205,789 pins have a kept wire end inside them; 63 of them, on 63 nets, have an end on a gcell edge that the pin's preferred access point is not on, both stopped pins among them.
+A search that took any wire end off the preferred access point flagged 125,087 pins, and one against every access point of the pin could not be written, since the database interface gives a pin's access points by analysis class only through containers that neither Tcl nor Python can read.
+
+``eco_edge_contacts`` in ``flow/eco_repair.tcl`` (commit ``21cfc20``) runs the pin access analysis on the database that goes into the route and takes the wires off every kept net with such a pin, before every detailed route of the routed repair, the clock balance and the reduced revision.
+On t3's balance input it found the same 63 pins and nets in 22 s after the 6 minute analysis, and it unrouted both stopped nets (a session of its own on that database, outside the flow).
+The restart on DRT-1231 stays behind it.

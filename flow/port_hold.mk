@@ -1,0 +1,48 @@
+# PORT HOLD
+# Hold at the input ports is measured with the fast corner alone, as
+# sign-off measures it, after the clock balance's route, and mended by
+# delay cells in front of the register inputs (flow/port_hold.tcl). Their
+# nets are routed around all other wires by the routed repair's route step.
+# The stage's result takes the place of 5_route.odb for the finishing stage.
+PORT_HOLD_INPUTS = flow/port_hold.tcl flow/port_hold.mk flow/eco_repair.tcl
+
+# The margin in ps over the 6 ps that the block keeps for the top: the
+# route of the cells' nets moves hold by a few picoseconds, as the clock
+# balance's route did (13.0 to 6.4 ps at FF on t4, with 548 nets routed).
+PORT_HOLD_SETTINGS = PORT_HOLD_MARGIN=10 PORT_HOLD_CELLS=2 PORT_HOLD_CELL=BUFx2_ASAP7_75t_R
+
+PORT_HOLD_FIGURES = awk '/^port hold (input|repaired|routed) fast hold from inputs wns -?[0-9.]+ ps at \S+, under [0-9.]+ ps [0-9]+$$/ { ports++ } \
+	/^port hold cells added [0-9]+ area [0-9.]+ um2$$/ { cells++ } \
+	/^port hold routed (slow|fast) (setup|hold) wns -?[0-9.]+ ps tns -?[0-9.]+ ps$$/ { timing++ } \
+	/^port hold routed nets kept [0-9]+ rerouted [0-9]+$$/ { nets++ } \
+	END { if (ports != 3 || cells != 1 || timing != 4 || nets != 1) { print "port hold: figures missing or unparsed"; exit 1 } }'
+
+# The stage's sessions on the database BUILD_DIR/INPUT with its SPEF, with
+# the flow command FLOW_COMMAND, the detailed route behind ROUTE_PREFIX:
+# $(call port_hold_steps,FLOW_COMMAND,BUILD_DIR,INPUT,SPEF,ROUTE_PREFIX)
+define port_hold_steps
+	rm -f $(2)/5_8_port_hold_grt.odb $(2)/5_8_port_hold.odb $(2)/5_8_port_hold.spef
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/port_hold.tcl RUN_LOG_NAME_STEM=5_8_port_hold CORNERS=fast \
+		PORT_HOLD_INPUT=$(3) PORT_HOLD_SPEF=$(4) $(ECO_SETTINGS) $(PORT_HOLD_SETTINGS)
+	test -s $(2)/5_8_port_hold_grt.odb
+	$(5) $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_8_port_hold_route ECO_STEP=route \
+		ECO_ROUTE_INPUT=5_8_port_hold_grt.odb ECO_ROUTE_OUTPUT=5_8_port_hold ECO_ROUTE_PREFIX="port hold" \
+		$(ECO_SETTINGS) || { rm -f $(2)/5_8_port_hold.odb; exit 1; }
+	test -s $(2)/5_8_port_hold.spef || { rm -f $(2)/5_8_port_hold.odb; exit 1; }
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/port_hold.tcl RUN_LOG_NAME_STEM=5_8_port_hold_report CORNERS=fast \
+		PORT_HOLD_STEP=report PORT_HOLD_INPUT=5_8_port_hold.odb PORT_HOLD_SPEF=5_8_port_hold.spef \
+		$(ECO_SETTINGS) $(PORT_HOLD_SETTINGS) || { rm -f $(2)/5_8_port_hold.odb; exit 1; }
+	cat $(2)/logs/5_8_port_hold.log $(2)/logs/5_8_port_hold_route.log $(2)/logs/5_8_port_hold_report.log \
+		| $(PORT_HOLD_FIGURES) || { rm -f $(2)/5_8_port_hold.odb; exit 1; }
+	grep -h "^port hold" $(2)/logs/5_8_port_hold.log $(2)/logs/5_8_port_hold_route.log $(2)/logs/5_8_port_hold_report.log
+endef
+
+$(BUILD)/hash/port_hold.sha: $(BUILD)/hash/clock_balance.sha FORCE
+	@{ cat $<; sha256sum $(PORT_HOLD_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "port hold inputs changed"; fi
+
+.PHONY: port_hold
+port_hold: $(BUILD)/5_8_port_hold.odb
+$(BUILD)/5_8_port_hold.odb: $(BUILD)/hash/port_hold.sha | $(BUILD)/5_7_clock_balance.odb
+	$(call port_hold_steps,$(FLOW),$(BUILD),5_7_clock_balance.odb,5_7_clock_balance.spef,$(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)))
+	cp $@ $(BUILD)/5_route.odb
