@@ -26,7 +26,7 @@ SDC_FILE  ?= constraints/func.sdc
 SRAM_DIR  ?= macros/sram_128x64_1r1w
 SRAM_VIEWS = $(SRAM_DIR)/sram_128x64_1r1w.lef $(SRAM_DIR)/sram_128x64_1r1w.lib
 
-.PHONY: all synth floorplan place cts grt route eco final early check band_margin_fault check_spares check_spares_placed spare_faults check_layout check_clock_slew tap_spread layout_faults scan_shift signoff clean ci test xcheck function cases FORCE
+.PHONY: all synth floorplan place cts grt route eco final early check band_margin_fault check_spares check_spares_placed spare_faults check_layout check_clock_slew tap_spread macro_hold layout_faults scan_shift signoff clean ci test xcheck function cases FORCE
 all: place
 
 # CONTENT HASHES
@@ -163,6 +163,14 @@ tap_spread:
 		CHECK_ODB=$(CURDIR)/$(BUILD)/6_final.odb CHECK_CORNER=slow CHECK_SPEF=$(abspath $(TAP_SPREAD_SPEF_SS))
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/report_tap_spread.tcl RUN_LOG_NAME_STEM=tap_spread_fast \
 		CHECK_ODB=$(CURDIR)/$(BUILD)/6_final.odb CHECK_CORNER=fast CHECK_SPEF=$(abspath $(TAP_SPREAD_SPEF_FF))
+
+# Worst hold at each macro's inputs, one corner a session, on the routed
+# database with the SPEFs given in MACRO_HOLD_SPEF_SS and MACRO_HOLD_SPEF_FF.
+macro_hold:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/report_macro_hold.tcl RUN_LOG_NAME_STEM=macro_hold_slow \
+		CHECK_ODB=$(CURDIR)/$(BUILD)/6_final.odb CHECK_CORNER=slow CHECK_SPEF=$(abspath $(MACRO_HOLD_SPEF_SS))
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/report_macro_hold.tcl RUN_LOG_NAME_STEM=macro_hold_fast \
+		CHECK_ODB=$(CURDIR)/$(BUILD)/6_final.odb CHECK_CORNER=fast CHECK_SPEF=$(abspath $(MACRO_HOLD_SPEF_FF))
 
 # SPARES
 # The spare check on the routed database, and on the placed one before the

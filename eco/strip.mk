@@ -190,3 +190,12 @@ strip_tap_spread:
 		CHECK_ODB=$(CURDIR)/$(STRIP_BUILD)/6_final.odb CHECK_CORNER=slow CHECK_SPEF=$(abspath $(TAP_SPREAD_SPEF_SS))
 	$(STRIP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/report_tap_spread.tcl RUN_LOG_NAME_STEM=tap_spread_fast \
 		CHECK_ODB=$(CURDIR)/$(STRIP_BUILD)/6_final.odb CHECK_CORNER=fast CHECK_SPEF=$(abspath $(TAP_SPREAD_SPEF_FF))
+
+# Worst hold at each macro's inputs on the reduced revision, one corner a
+# session, with the SPEFs given in MACRO_HOLD_SPEF_SS and MACRO_HOLD_SPEF_FF.
+.PHONY: strip_macro_hold
+strip_macro_hold:
+	$(STRIP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/report_macro_hold.tcl RUN_LOG_NAME_STEM=macro_hold_slow \
+		CHECK_ODB=$(CURDIR)/$(STRIP_BUILD)/6_final.odb CHECK_CORNER=slow CHECK_SPEF=$(abspath $(MACRO_HOLD_SPEF_SS))
+	$(STRIP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/report_macro_hold.tcl RUN_LOG_NAME_STEM=macro_hold_fast \
+		CHECK_ODB=$(CURDIR)/$(STRIP_BUILD)/6_final.odb CHECK_CORNER=fast CHECK_SPEF=$(abspath $(MACRO_HOLD_SPEF_FF))

@@ -50,6 +50,8 @@ step bumps bumps_current
 step signoff signoff run signoff/sbt_engine.toml -j "$half" --out build/signoff $flags
 step tap_spread make tap_spread NUM_CORES="$half" TAP_SPREAD_SPEF_SS=build/signoff/parasitics/SS.spef \
   TAP_SPREAD_SPEF_FF=build/signoff/parasitics/FF.spef
+step macro_hold make macro_hold NUM_CORES="$half" MACRO_HOLD_SPEF_SS=build/signoff/parasitics/SS.spef \
+  MACRO_HOLD_SPEF_FF=build/signoff/parasitics/FF.spef
 step layout make check_layout NUM_CORES="$half"
 step spares make check_spares NUM_CORES="$half"
 step clock_slew make check_clock_slew NUM_CORES="$half"
@@ -72,6 +74,8 @@ step signoff make strip_signoff NUM_CORES="$cores" STRIP_CORES="$cores" STRIP_SI
   STRIP_SIGNOFF_ARGS="$flags"
 step tap_spread make strip_tap_spread NUM_CORES="$cores" STRIP_CORES="$cores" \
   TAP_SPREAD_SPEF_SS=build/signoff-strip/parasitics/SS.spef TAP_SPREAD_SPEF_FF=build/signoff-strip/parasitics/FF.spef
+step macro_hold make strip_macro_hold NUM_CORES="$cores" STRIP_CORES="$cores" \
+  MACRO_HOLD_SPEF_SS=build/signoff-strip/parasitics/SS.spef MACRO_HOLD_SPEF_FF=build/signoff-strip/parasitics/FF.spef
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
