@@ -207,3 +207,80 @@ A search that took any wire end off the preferred access point flagged 125,087 p
 ``eco_edge_contacts`` in ``flow/eco_repair.tcl`` (commit ``21cfc20``) runs the pin access analysis on the database that goes into the route and takes the wires off every kept net with such a pin, before every detailed route of the routed repair, the clock balance and the reduced revision.
 On t3's balance input it found the same 63 pins and nets in 22 s after the 6 minute analysis, and it unrouted both stopped nets (a session of its own on that database, outside the flow).
 The restart on DRT-1231 stays behind it.
+
+t4
+--
+
+t4 is ``make signoff NUM_CORES=8`` on commit ``21cfc20`` (pins met at a gcell edge, the balance's macro row measured after a retime), run in t3's folder, so that every stage before the routed repair came from t3's results by content.
+The folder lies outside the project's place beside the lock, so sign-off's ``lock`` check read N/A there.
+Its routed repair and threshold swap (``logs/5_4_eco_route.log``, ``logs/5_5_eco_vt.log``):
+
+::
+
+   eco routed nets unrouted for pins met at a gcell edge 63, pins 63
+   eco routed nets to route 627, kept 56584, rules held off 171
+   eco routed nets kept 56178 rerouted 1033
+   eco routed nets rerouted asked 627 unasked 406
+   eco routed slow setup wns 1.4 ps, fast hold wns 9.3 ps, slew violations 1
+   eco vt swapped slow setup wns 10.1 ps, slow hold 14.1 ps, fast hold 9.3 ps, slew violations 0
+
+No detailed route of t4 stopped on DRT-1231.
+The 63 unrouted nets cost 406 nets that the router moved unasked, against 60 on t3.
+
+Its clock balance (``logs/5_7_clock_balance.log``, ``logs/5_7_clock_balance_route.log``):
+
+::
+
+   step                     tap means (ps)     spread   taps > 20 ps early   SRAMs behind
+   input                    332.5 to 372.2     39.7     33                   18 of 21
+   taps tuned, 16 feeds     349.2 to 369.8     20.6      1                   14 of 21
+   macros tuned             349.0 to 370.0     21.0      1                    7 of 21
+   second pass              356.2 to 370.0     13.9      0                    7 of 21
+   repaired                 setup SS +7.0 ps, hold SS +17.4 ps, hold FF +13.0 ps, no slew miss
+   routed (263 asked)       setup SS +6.7 ps, hold SS +12.1 ps, hold FF +6.4 ps, no slew miss
+
+It added 119 cells (9.56 um2, inside the 11.0 um2 share), swapped 90 and moved 13 macro feeds; its route unrouted 23 nets for pins at a gcell edge, kept 56,781 nets and rerouted 548 (263 asked, 285 not).
+The fan-out SRAMs' feed moves were refused by the timing floors, now logged: an own buffer on ``clknet_0_clknet_tap_27``, ``clknet_tap_35``, ``clknet_tap_37`` or ``clknet_tap_38`` took setup at SS to 1.4 to 7.0 ps against the 5 ps floor, or hold at FF to -0.2 ps against 3 ps.
+Lane 1's ``u_state`` and ``u_sums`` SRAMs reached their taps' own nets (``clknet_tap_10``, ``clknet_tap_8``), above which the stage does not go.
+
+Sign-off (``signoff run signoff/sbt_engine.toml -j 4``, all checks) on t4's base: SIGNOFF FAIL, 27 passed, failed ``goals`` alone.
+
+::
+
+   hold_slack_ns  0.003805 (at least 0.006)          goals: fail
+   hold  func/shift  SS +8.65 ps  TT +10.04 ps  FF +3.81 ps
+   setup func        SS +6.70 ps  TT +158.7 ps  FF +214.4 ps
+   drop/VSS  1.5823 % (at most 3), 11.1 mV at g_lane[3].u_lane/g_bank[0].u_sums/u_sram
+   drop/VDD  0.95457 % (at most 3), 6.68 mV at clkbuf_macro_4
+   clock_slew_ps 43.585, port_skew_ns 0.0208, utilisation_pct 49.28, power_mw 64.89, drc_violations 0
+
+The FF hold misses are seven input ports, ``leg_data[33]`` at 3.81 ps the worst, all captured by ``u_front/in_data_q`` on ``clkbuf_tap_48``, which the balance had given a delay cell behind its output (``clkdelay_post_clkbuf_tap_48_13360``) while lifting the price SRAM ahead of it:
+
+::
+
+   clock clk rise, reference u_merge/g_lane[1].u_fifo/g_slot[1].stored[84]/CLK   0.2035 (early, FF)
+   leg_data[33] -> hold12958 -> hold10470 -> input228 -> hold10471 -> in_data_q[33]/D   0.2564
+   in_data_q[33]/CLK: ... clkbuf_tap_48 -> clkdelay_post_clkbuf_tap_48_13360 -> clkbuf_0_clknet_tap_48 -> clkbuf_3_2__f_clknet_tap_48   0.2397 (late)
+   library hold 0.0049, uncertainty 0.0080, slack +0.0038
+
+The flow read the same ports at +6.4 ps after the balance's route.
+Its sessions load both corners, and the SDC's ``at_mean_arrival`` then picks the register nearest the mean at the worse of the two, while sign-off loads one corner a session and picks the nearest at that corner (at FF ``u_merge/g_lane[1].u_fifo/g_slot[1].stored[84]``), so the two count the port budgets from different registers.
+A session of its own on t4's final database with sign-off's FF parasitics and the fast corner alone read the same 3.81 ps and found 39 register inputs under 10 ps from input ports, 36 of them ``u_front/in_data_q``.
+The port hold stage (commit ``424c0df``) does this after the clock balance on both revisions.
+On t4's balanced database it added 39 ``BUFx2_ASAP7_75t_R`` (2.84 um2) and read the worst port at 10.3 ps before their route.
+
+The project's checks on t4's base (``make signoff``'s steps after sign-off): bumps, tap spread, layout, spares, clock slew, scan shift and the four-state check passed.
+On sign-off's parasitics (``make tap_spread``):
+
+::
+
+   SPREAD slow: 71 taps; tap means 355.8 (clkbuf_tap_3) to 369.6 ps (clkbuf_tap_67), spread 13.8 ps; macro advance -16.2 to 35.6 ps over 21 macros
+   SPREAD fast: 71 taps; tap means 211.6 (clkbuf_tap_37) to 230.1 ps (clkbuf_tap_36), spread 18.5 ps; macro advance -11.5 to 21.0 ps over 21 macros
+
+The window of 20 ps holds at both corners.
+Seven SRAMs are still clocked after their input registers at SS, all of them fan-out halves (``u_fanout`` g_half[1] of banks 0 to 3 at -13.3 to -16.2 ps, g_half[0] of banks 1 to 3 at -2.9 to -8.8 ps), and 14 are 10.4 to 35.6 ps ahead.
+``scripts/report_macro_hold.tcl`` (commit ``8d7bfdb``) on the same database and parasitics gives the hold that their inputs keep: at FF 14.9 ps at worst (``u_fanout/g_bank[2].g_half[1]``, ``wd_in[23]``), the fan-out halves 14.9 to 28.1 ps and the other SRAMs 25.4 to 46.3 ps; at SS 53.9 ps at worst.
+check_layout read 49.28% utilization and 23.7% SLVT; check_spares passed with 79 groups of 8 cells.
+
+t4's reduced revision was stopped in its route, since t4's base does not meet the hold goal and a revision cut from it would be cut again, and t4 was stopped before the reduced revision's checks.
+The layout picture of t4's base is ``runs/t4-layout.png``.
