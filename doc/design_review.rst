@@ -357,7 +357,7 @@ No run of release 1.1 has gone past global route, so every "open" below waits fo
      - medium
      - The widened margins drop the 56 VSS shapes that 1.0's grid put beside four bands, so those macros' VSS current has fewer stacks.
      - Release 1.0 took the same stacks out after routing and signed off at 1.58% on VSS. A per-macro stack count in ``post_pdn.tcl`` is to be added if the IR drop rises.
-     - Open: sign-off's IR drop on both outlines.
+     - Sign-off on t4's base: VSS 1.58% (11.1 mV), VDD 0.95% (6.68 mV), against release 1.0's 1.58% on VSS. The reduced outline is open.
    * - R8
      - medium
      - The specification does not describe the views' literal reference pins, and a pin of the base could be renamed in the reduced revision.
@@ -372,7 +372,7 @@ No run of release 1.1 has gone past global route, so every "open" below waits fo
      - low
      - Spare gates are only ``dont_touch`` until the tree stage ends, so the tree's legalizations can push a group apart.
      - None yet: ``check_spares.py`` limits every cell to 4 um of its slot.
-     - Open: ``make check_spares`` on the routed database.
+     - ``make check_spares`` on t4's routed base: every spare within 4 um of its slot, the farthest 2.38 um. The reduced revision is open.
    * - R11
      - low
      - Read alone, the grid rule keeps a row of points inside the ceded strip.
@@ -391,8 +391,8 @@ No run of release 1.1 has gone past global route, so every "open" below waits fo
    * - R14
      - low
      - The tree stage's tap balance ends 23.9 ps (t1) and 24.7 ps (t2) apart, outside its 20 ps window, because its later rounds add no cell.
-     - To be found in ``flow/clock_balance.tcl``; the window binds on the routed database, where the post-route balance is to meet it.
-     - Open.
+     - Left in the tree stage; the window binds on the routed database, where the post-route balance meets it.
+     - ``make tap_spread`` on t4's base with sign-off's parasitics: 13.8 ps at SS, 18.5 ps at FF.
 
 Post-route balance review
 =========================
@@ -412,7 +412,7 @@ The specification's post-route clock balance, the spare flops' exceptions to the
      - high
      - The balance repairs hold at 9 ps and then routes the changed nets, and release 1.0 read sign-off 5.45 ps under its flow, so an endpoint the balance touched can end near 3.5 ps, under the 6 ps kept for the top.
      - The balance repairs hold at 13 ps, as the routed repair does. On t2 the gap lies in the route after the repair (13.0 to 8.5 ps at FF), and sign-off then read 8.50 ps, equal to the flow.
-     - b1 at 9 ps: 9.0 ps after the repair, 5.7 ps after the route. t3 at 13 ps: open.
+     - b1 at 9 ps: 9.0 ps after the repair, 5.7 ps after the route. t4 at 13 ps: 13.0 ps after the repair, 6.4 ps after the route, and sign-off read 3.81 ps at seven input ports (Q-review below, port hold stage). Internal endpoints held 8.65 ps at SS and 10.04 ps at TT in sign-off.
    * - P2
      - high
      - A ``BUFx2`` behind a tap drives the tap's whole load, up to 96 clock pins, and its slew at SS can pass the limit.
@@ -422,17 +422,17 @@ The specification's post-route clock balance, the spare flops' exceptions to the
      - high
      - Nothing after the balance's route acts on timing, so the route's error on the changed clock nets can take setup or hold under the margin unseen.
      - The stage reports setup, hold and slew at SS and FF on its routed extraction, and ``make tap_spread`` measures the window and the SRAM advance on sign-off's parasitics; sign-off's slack and the hold goal judge the result. No swap after the route yet.
-     - b1: setup +4.7 ps at SS after the route. Open: a fix by flavour swaps after the route, if t3's sign-off needs one.
+     - b1: setup +4.7 ps at SS after the route. t4: setup +6.70 ps at SS in sign-off, but hold +3.81 ps at FF at input ports; the port hold stage after the balance's route (``flow/port_hold.tcl``) mends those. Its full run is open.
    * - P4
      - medium
      - The floors are design-wide, so a change can take many endpoints from 12 ps down to just over 3 ps, which the repair must then restore, with cells that the area budget does not count.
      - None yet. The stage reports its cells and area: 79 cells (6.87 um2) on b1 and 130 (10.59 um2) on b2 with the hold margin at 13 ps, so the share is now 11.0 um2.
-     - Open.
+     - t3: 191 cells (13.92 um2), over the share; t4: 119 cells (9.56 um2), inside it. Open: no cap on the stage's area.
    * - P5
      - medium
      - A scan hop between taps that the balance delays differently loses hold in ``shift`` only.
      - The stage loads the functional SDC with ``scan_en`` and ``test_mode`` free, as the routed repair does, so shift paths are timed and repaired with the functional ones.
-     - Sign-off hold in ``shift`` on t3: open.
+     - Sign-off on t4's base: hold in ``shift`` equals ``func`` at every corner (+8.65, +10.04, +3.81 ps), the FF figure at the same input ports.
    * - P6
      - medium
      - The reduced revision's ECO can make one tap later than all others, and the balance then delays every other tap, beyond the 22 cells of its share.
@@ -442,12 +442,12 @@ The specification's post-route clock balance, the spare flops' exceptions to the
      - medium
      - The advance is a mean over the input registers at SS, so one early register tap can sit ahead of its SRAM at FF, where hold at the SRAM inputs is tightest.
      - None in the stage. Sign-off times hold at every SRAM input at FF.
-     - t2: worst FF hold +8.50 ps at an SRAM input (``u_sums`` ``din0[3]``). Open for t3.
+     - t2: worst FF hold +8.50 ps at an SRAM input (``u_sums`` ``din0[3]``). t4 (``make macro_hold`` on sign-off's parasitics): 14.9 ps at FF at worst, at ``u_fanout/g_bank[2].g_half[1]``, an SRAM 15.1 ps behind its input registers at SS.
    * - P8
      - medium
      - The window is aimed at SS; wire delay scales less from SS to FF than a cell does, so a tap inside the window at SS can fall outside it at FF.
      - None in the stage; it measures both corners.
-     - b1: 22.4 ps at SS, 19.8 ps at FF.
+     - b1: 22.4 ps at SS, 19.8 ps at FF. t4 on sign-off's parasitics: 13.8 ps at SS, 18.5 ps at FF.
    * - P9
      - medium
      - New cells in a routed database can push routed neighbours, clock sinks among them.
@@ -457,7 +457,7 @@ The specification's post-route clock balance, the spare flops' exceptions to the
      - low
      - Faster flavours from the balance and its repair can take the SLVT share over 35% after the threshold swap.
      - ``make check_layout`` measures the share on the final database.
-     - t3: open.
+     - t4: 23.7% SLVT on the final database (``make check_layout``). The reduced revision is open.
    * - P11
      - low
      - The balance moves an SRAM clock buffer's feed to another net of the tree, which the reduced revision's ECO (sizing and buffering only) does not allow.
