@@ -468,3 +468,69 @@ The specification's post-route clock balance, the spare flops' exceptions to the
      - A spare flop used later as a state bit keeps its prefix, so the scan checks skip a functional flop off every chain.
      - None yet. A change that uses a spare clears its ``dont_touch``, which ``check_spares.py`` reports as a fault until the plan lists the used cell.
      - Open.
+
+Port hold review
+================
+
+The port hold stage, which measures hold from the input ports with the fast corner alone after the clock balance's route and mends it with delay cells, was reviewed by a read that had only the requirements and the changed specification, and that found Q1 to Q10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - Q1
+     - high
+     - A register input that ``trig_ready`` reaches through logic that internal paths share (``trig_valid``, the FIFO read pointers) gets its cell at the D pin, which delays the internal paths too, and the stage, with only FF loaded, never times setup at SS.
+     - None in the stage yet. The route step after it reports setup at both corners, and sign-off's slack judges it.
+     - On t4's database the stage put one cell at ``u_merge/trig_valid`` D (9.9 to 21.4 ps at FF). t5's routed setup at SS: open.
+   * - Q2
+     - high
+     - The flow's two-corner pick of the reference register can differ from sign-off's at SS as well, which moves setup and hold from the ports at SS by the same offset.
+     - None yet. A reference chosen once per corner and written literally into the SDC that the flow and sign-off read would remove the mismatch at its cause.
+     - t4: setup at SS read +6.7 ps in the flow and +6.70 ps in sign-off, hold at SS +8.65 ps in sign-off. Open.
+   * - Q3
+     - medium
+     - The specification still called the balance's route the revision's last, so a step that read the balance's database would miss the stage's cells.
+     - The Clocks section now lists the stages after the threshold swap, and sign-off, the views, ``make tap_spread``, ``make macro_hold`` and the reduced revision's cut all read the final database.
+     - The specification (Clocks); ``eco/strip.mk`` cuts from the base's ``6_final.odb``.
+   * - Q4
+     - medium
+     - The stage has no acceptance rule: a port deeper than two cells can lift stays short, and the failure appears only in sign-off.
+     - None yet. Its last session measures the ports again at FF alone and logs the worst.
+     - Open.
+   * - Q5
+     - medium
+     - With fillers in place there is no free site beside the west input registers, and a net whose old wire still reaches the D pin would short to the new cell's output.
+     - The stage takes the fillers out before legalizing and the route step puts them back; every net whose pins changed, the port's old net among them, loses its wires before the route.
+     - t4's database: 39 nets unrouted and 78 routed by the stage (``5_8_port_hold.log``).
+   * - Q6
+     - medium
+     - The views' SDC resolves its literal reference pins in its own session, so it can name another register than sign-off's at FF.
+     - None yet; ``check_views.py`` checks that each named pin exists, not that it is sign-off's.
+     - Open.
+   * - Q7
+     - medium
+     - A chain's first flop on a delayed tap has the same deficit from its ``scan_in`` port in ``shift``.
+     - The stage loads the functional SDC with ``scan_en`` free, which constrains the scan inputs with their budget.
+     - t4 sign-off: hold in ``shift`` equals ``func`` at every corner; the stage took ``g_lane[3]`` ``ac_bank_fair[9]`` SI from 9.6 to 45.2 ps.
+   * - Q8
+     - medium
+     - Output budgets count from the same reference, and the stage measures inputs only.
+     - None in the stage. Sign-off times hold at every output.
+     - t4 sign-off: no output among the worst hold paths at any corner. Open for t5.
+   * - Q9
+     - medium
+     - The balance's 13 ps margin is no longer derived: t4's balance route took an endpoint from 13.0 to 6.4 ps, leaving 0.4 ps over the goal for internal paths too.
+     - None yet. Internal endpoints read 8.65 ps at SS and 10.04 ps at TT in t4's sign-off, and their FF figure was set by input ports.
+     - Open: t5's internal hold at FF.
+   * - Q10
+     - low
+     - The hold share of 100 ``BUFx2`` (7.3 um2) counted the routed repair and a few port inputs; the base's 39 port cells and the reduced revision's own run come on top.
+     - None yet. The stage reports its cells and area (t4's database: 39 cells, 2.84 um2), inside the 205 um2 left in the budget.
+     - Open: the budget table.
+

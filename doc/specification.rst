@@ -461,7 +461,7 @@ The macros' lead of one cell gives their inputs hold margin against the 55 ps of
 The registers on port paths (the IN and OUT columns) must stay within 30 ps of the mean arrival, the tighter of 30 ps and 5% of the period (45 ps).
 
 The router moves clock wires like any others, so the tree is balanced once more after the last route of each revision, on that revision's own extraction (``flow/clock_post_balance.tcl``).
-It runs after the threshold swap, whose flavour changes need no route, so that its route is the revision's last and its repair the last change to timing.
+It runs after the threshold swap, whose flavour changes need no route. Each revision's stages after the threshold swap are the balance and its route, the port hold stage and its route, fill and the final database, and the reduced revision is cut from the base's final database; sign-off, the views, ``make tap_spread`` and ``make macro_hold`` all read the final database.
 
 - Taps more than 16 ps (the window less a 4 ps guard) before the latest tap's mean get ``BUFx2`` delay cells behind their output, aiming at the middle of the window, and the tap, its delay cells and its tree buffers above the leaves are then swapped one flavour at a time towards that aim. An SRAM whose clock buffer hangs on such a tap's tree is fed from the tap's own output, ahead of the delay cells, so that it is not delayed with its input registers (not in the reduced revision).
 - Where the window is still open, the tree stage's delay cell in front of the latest tap is taken out, if timing allows.
