@@ -11,7 +11,7 @@ PORT_HOLD_INPUTS = flow/port_hold.tcl flow/port_hold.mk flow/eco_repair.tcl
 # balance's route did (13.0 to 6.4 ps at FF on t4, with 548 nets routed).
 PORT_HOLD_SETTINGS = PORT_HOLD_MARGIN=10 PORT_HOLD_CELLS=2 PORT_HOLD_CELL=BUFx2_ASAP7_75t_R
 
-PORT_HOLD_FIGURES = awk '/^port hold (input|repaired|routed) fast hold from inputs wns -?[0-9.]+ ps at \S+, under [0-9.]+ ps [0-9]+$$/ { ports++ } \
+PORT_HOLD_FIGURES = awk '/^port hold (input|repaired|routed) fast hold from inputs wns -?[0-9.]+ ps at [^ ]+, under [0-9.]+ ps [0-9]+$$/ { ports++ } \
 	/^port hold cells added [0-9]+ area [0-9.]+ um2$$/ { cells++ } \
 	/^port hold routed (slow|fast) (setup|hold) wns -?[0-9.]+ ps tns -?[0-9.]+ ps$$/ { timing++ } \
 	/^port hold routed nets kept [0-9]+ rerouted [0-9]+$$/ { nets++ } \
