@@ -36,6 +36,14 @@ bumps_current() {
 
 step flow make final NUM_CORES="$cores"
 
+# A failed flow can leave an earlier run's final database in place, which
+# sign-off and --record must never read.
+if [ "${failed[sbt_engine]:-0}" -ne 0 ]; then
+  echo "signoff level sbt_engine: the flow failed, so nothing was signed off"
+  echo "signoff level sbt_engine_strip: not run, since the base's flow failed"
+  exit 1
+fi
+
 # The reduced revision's ECO needs only the routed base, so it runs beside
 # the base's checks: the ECO, whose detailed route is the longest step, on
 # the whole thread count, and the base's checks on half of it.
