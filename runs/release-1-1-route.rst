@@ -284,3 +284,25 @@ check_layout read 49.28% utilization and 23.7% SLVT; check_spares passed with 79
 
 t4's reduced revision was stopped in its route, since t4's base does not meet the hold goal and a revision cut from it would be cut again, and t4 was stopped before the reduced revision's checks.
 The layout picture of t4's base is ``runs/t4-layout.png``.
+
+t5
+--
+
+t5 is ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` from a clean clone of the project, in its place beside the lock, on a copy of t4's base databases, so that every stage up to the clock balance came from t4 by content and the port hold stage ran first.
+Its first attempt, on commit ``424c0df``, ran the port hold stage to its end (``logs/5_8_port_hold*.log``):
+
+::
+
+   port hold input fast hold from inputs wns 3.8 ps at u_front/in_data_q[33]/D, under 10 ps 39
+   port hold repaired fast hold from inputs wns 10.3 ps at u_merge/g_lane[3].u_fifo/g_slot[3].stored[57]/SI, under 10 ps 0
+   port hold cells added 39 area 2.84 um2
+   port hold routed nets unrouted for pins met at a gcell edge 20, pins 20
+   port hold routed nets kept 57027 rerouted 341 (98 asked, 243 not)
+   port hold routed slow setup wns 7.1 ps, slow hold 25.5 ps, fast hold 12.2 ps, slew violations 0
+   port hold routed fast hold from inputs wns 11.7 ps at u_merge/g_lane[3].u_fifo/g_slot[3].stored[57]/SI, under 10 ps 0
+
+The route of the 98 nets took 25 minutes on 8 threads, most of it clearing markers around the kept wires.
+The stage then failed on its own figures: the check's pattern matched the endpoint's name with ``\S+``, which mawk reads as a literal S.
+The failed stage left t4's final database in the copied folder, and ``make signoff`` went on to sign that off with ``--record``; it was stopped before it wrote anything.
+Commit ``5d6b56f`` mends the pattern and ``ae581cd`` stops ``make signoff`` when the base's flow fails.
+The second attempt, on ``5d6b56f``, runs the stage again from its start and was running when this record was written.
