@@ -305,4 +305,5 @@ The route of the 98 nets took 25 minutes on 8 threads, most of it clearing marke
 The stage then failed on its own figures: the check's pattern matched the endpoint's name with ``\S+``, which mawk reads as a literal S.
 The failed stage left t4's final database in the copied folder, and ``make signoff`` went on to sign that off with ``--record``; it was stopped before it wrote anything.
 Commit ``5d6b56f`` mends the pattern and ``ae581cd`` stops ``make signoff`` when the base's flow fails.
-The second attempt, on ``5d6b56f``, runs the stage again from its start and was running when this record was written.
+The first attempt's sign-off script was not stopped with its tools: it went on to ``make check_layout``, which ran the port hold stage's first session again in the same folder (its global-route database and log rewritten from the same inputs) and then waited for the route lock, where it was stopped.
+The second attempt, on ``5d6b56f``, runs the stage again from its start; its route had read its input before that rewrite, and it was running when this record was written.
