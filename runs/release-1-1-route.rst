@@ -307,3 +307,15 @@ The failed stage left t4's final database in the copied folder, and ``make signo
 Commit ``5d6b56f`` mends the pattern and ``ae581cd`` stops ``make signoff`` when the base's flow fails.
 The first attempt's sign-off script was not stopped with its tools: it went on to ``make check_layout``, which ran the port hold stage's first session again in the same folder (its global-route database and log rewritten from the same inputs) and then waited for the route lock, where it was stopped.
 The second attempt, on ``5d6b56f``, runs the stage again from its start; its route had read its input before that rewrite, and it was running when this record was written.
+
+The second attempt repeated the stage's figures exactly (39 cells, 2.84 um2; routed setup +7.1 ps at SS, hold +12.2 ps at FF; ports +11.7 ps at FF alone) and finished the base's flow.
+Its sign-off run (``signoff run signoff/sbt_engine.toml -j 4 --record``, in the project's place, so that ``lock`` passed) had passed 24 checks, slack, electrical, clocks, IR drop and gate simulation among them, when this record was written, with ``drc``, ``goals`` and the record still running.
+Its timing reports read, per mode and corner (worst of the reported paths):
+
+::
+
+   hold   func/shift  SS +24.6 ps  TT +18.5 ps  FF +11.7 ps     (t4: +8.65, +10.04, +3.81)
+   setup  func        SS +7.1 ps   TT +159.5 ps FF +213.3 ps    (t4: +6.70, +158.7, +214.4)
+
+So the port hold stage lifted the hold goal's figure from 3.8 to 11.7 ps without a loss of setup at SS.
+The reduced revision was in its ECO route, beside the base's sign-off, at the same time.
