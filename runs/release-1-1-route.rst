@@ -309,8 +309,10 @@ The first attempt's sign-off script was not stopped with its tools: it went on t
 The second attempt, on ``5d6b56f``, runs the stage again from its start; its route had read its input before that rewrite, and it was running when this record was written.
 
 The second attempt repeated the stage's figures exactly (39 cells, 2.84 um2; routed setup +7.1 ps at SS, hold +12.2 ps at FF; ports +11.7 ps at FF alone) and finished the base's flow.
-Its sign-off run (``signoff run signoff/sbt_engine.toml -j 4 --record``, in the project's place, so that ``lock`` passed) had passed 24 checks, slack, electrical, clocks, IR drop and gate simulation among them, when this record was written, with ``drc``, ``goals`` and the record still running.
-Its timing reports read, per mode and corner (worst of the reported paths):
+Its sign-off run (``signoff run signoff/sbt_engine.toml -j 4 --record``, in the project's place, so that ``lock`` passed) ended ``SIGNOFF PASS sbt_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, the hold goal among the passed checks.
+Its figures (``report.json``): IR drop 1.5823% on VSS (11.1 mV) and 0.95457% on VDD, power 64.90 mW, utilization 49.28%, cell area 9,235.1 um2, 56,615 placed cells, clock slew 43.7 ps, no DRC violation.
+The run rewrote the base's rows of ``runs/signoff.csv`` in its checkout; that file is not committed until the reduced revision's sign-off has written its rows too.
+Its timing reports read, per mode and corner:
 
 ::
 
@@ -318,4 +320,4 @@ Its timing reports read, per mode and corner (worst of the reported paths):
    setup  func        SS +7.1 ps   TT +159.5 ps FF +213.3 ps    (t4: +6.70, +158.7, +214.4)
 
 So the port hold stage lifted the hold goal's figure from 3.8 to 11.7 ps without a loss of setup at SS.
-The reduced revision was in its ECO route, beside the base's sign-off, at the same time.
+The reduced revision was in its ECO route, beside the base's checks, when this record was written.

@@ -38,4 +38,4 @@ s1,sbt_engine_strip,reduced revision cut from t2 with kept wires (54973 kept; 23
 t3,sbt_engine,first full run of release 1.1 (flow of bd1619a): routed repair kept 56587 and rerouted 624; clock balance 19.3 ps at SS before its route; route restarting on pins without access; not finished,11.1,0,8.8,0,0,45360,,,runs/release-1-1-route.rst
 t4,sbt_engine,full base run of 21cfc20 to sign-off: SIGNOFF FAIL on goals only (hold +3.8 ps at FF at leg_data ports; 27 checks passed); tap spread 13.8 ps SS and 18.5 ps FF on sign-off parasitics; reduced revision stopped in its route,6.7,0,3.8,0,0,45360,9232.3,56576,runs/release-1-1-route.rst
 t5a,sbt_engine,recording run on 424c0df over t4 databases: port hold stage routed (39 cells; setup +7.1 SS; hold +12.2 FF; ports +11.7 FF alone) then failed on its figures pattern; stopped,7.1,0,12.2,0,,45360,,,runs/release-1-1-route.rst
-t5,sbt_engine,recording run on 5d6b56f over t4 databases: base flow passed; sign-off timing hold +11.7 ps FF and +24.6 ps SS and setup +7.1 ps SS; whole sign-off and reduced revision running at this record,7.1,0,11.7,0,,45360,,,runs/release-1-1-route.rst
+t5,sbt_engine,recording run on 5d6b56f over t4 databases: SIGNOFF PASS sbt_engine (28 passed; hold +11.7 ps FF); reduced revision still running at this record,7.1,0,11.7,0,0,45360,9235.1,56615,runs/release-1-1-route.rst
