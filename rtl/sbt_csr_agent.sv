@@ -6,6 +6,7 @@ module sbt_csr_agent #(
   input  logic                   rst,
   // from the register port
   input  logic                   req_level,
+  input  logic                   req_pin_level,
   input  logic                   op_write,
   input  logic [15:0]            op_addr,
   input  logic [63:0]            op_wdata,
@@ -157,22 +158,33 @@ module sbt_csr_agent #(
   // CONTROL AND STATUS
   // A CONTROL or STATUS write whose csr_req is high at any time during a
   // core reset would enable the engine or clear the stale flag without a
-  // reload, so it is acknowledged without effect. Its request level can
-  // reach this domain well after the reset has ended: the port raises the
-  // level two clk_csr edges after csr_req, or up to five when it is still
-  // closing the previous operation or leaving its own reset, and the level
-  // then passes the synchronizer. The reset flag therefore stays set after
-  // the reset until either
-  //  - an operation has been captured and completed here (the host raises
-  //    its next request only after that operation's csr_ack has fallen, so
-  //    after the reset), or
-  //  - the request level has stayed low for SETTLE_CYCLES clk cycles in a
-  //    row (233 ns, about twelve clk_csr cycles, against at most about six
-  //    for the slowest request raised during the reset).
-  // Clearing the flag at the first cycle that saw the level low let a write
-  // raised during a minimum-length reset take effect after it (the
-  // core_reset_sweep runs with kind=control and kind=status).
+  // reload, so it is acknowledged without effect while the reset flag is
+  // set. rst sets the flag, and it clears after the reset at the first of
+  //  - an operation captured and completed here (DONE to IDLE): the host
+  //    raises its next request only after that operation's csr_ack has
+  //    fallen, so after the reset, or
+  //  - SETTLE_CYCLES clk cycles in a row (233 ns) with the agent idle, the
+  //    request level low and the csr_req pin seen low.
+  // The pin is seen through req_pin_level, a flop without reset in the
+  // register port domain, so a register port reset, which holds the
+  // request level low, does not hide a request that the host holds. A
+  // request that is high during a core reset is seen here at most one
+  // clk_csr cycle and this synchronizer after the reset's end, well inside
+  // SETTLE_CYCLES, and keeps the flag set until the operation has been
+  // captured and completed, however late the port passes it on.
   localparam int SETTLE_CYCLES = 256;
+
+  logic pin_sync;
+
+  sbt_sync_bit #(
+    .HAS_RESET   (1'b0),
+    .RESET_VALUE (1'b0)
+  ) u_sync_pin (
+    .clk       (clk),
+    .rst       (1'b0),
+    .level_in  (req_pin_level),
+    .level_out (pin_sync)
+  );
 
   logic       enable_q;
   logic       stale_q;
@@ -186,7 +198,7 @@ module sbt_csr_agent #(
       reset_seen_q <= 1'b1;
       settle_q     <= 8'd0;
     end else if (reset_seen_q) begin
-      if (req_sync || busy_q) begin
+      if (req_sync || busy_q || pin_sync) begin
         settle_q <= 8'd0;
       end else begin
         settle_q <= settle_q + 8'd1;
@@ -197,8 +209,12 @@ module sbt_csr_agent #(
     end
   end
 
-  assign write_control = control_effect && write_q && !reset_seen_q && (addr_q[2:0] == ADDR_CONTROL[2:0]);
-  assign write_status  = control_effect && write_q && !reset_seen_q && (addr_q[2:0] == ADDR_STATUS[2:0]);
+  // Both writes need sel_control, so no address outside the control
+  // registers, mapped or unmapped, reaches CONTROL or STATUS.
+  assign write_control = control_effect && write_q && sel_control && !reset_seen_q
+                         && (addr_q[2:0] == ADDR_CONTROL[2:0]);
+  assign write_status  = control_effect && write_q && sel_control && !reset_seen_q
+                         && (addr_q[2:0] == ADDR_STATUS[2:0]);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -12,6 +12,7 @@ module sbt_csr_port (
   output logic [63:0] csr_rdata,
   // to the core domain
   output logic        req_level,
+  output logic        req_pin_level,
   output logic        op_write,
   output logic [15:0] op_addr,
   output logic [63:0] op_wdata,
@@ -129,6 +130,14 @@ module sbt_csr_port (
     end else if (answer) begin
       req_level <= 1'b0;
     end
+  end
+
+  // REQUEST PIN LEVEL
+  // csr_req registered by a flop without reset, so that the core domain
+  // sees the host's request while this domain is in reset too. The core's
+  // agent reads it only to keep its core reset flag (see sbt_csr_agent).
+  always_ff @(posedge clk_csr) begin
+    req_pin_level <= csr_req;
   end
 
   // HELD OPERATION

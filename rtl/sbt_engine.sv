@@ -58,6 +58,7 @@ module sbt_engine #(
 
   // REGISTER PORT
   logic        req_level;
+  logic        req_pin_level;
   logic        op_write;
   logic [15:0] op_addr;
   logic [63:0] op_wdata;
@@ -76,6 +77,7 @@ module sbt_engine #(
     .csr_ack    (csr_ack),
     .csr_rdata  (csr_rdata),
     .req_level  (req_level),
+    .req_pin_level (req_pin_level),
     .op_write   (op_write),
     .op_addr    (op_addr),
     .op_wdata   (op_wdata),
@@ -116,6 +118,7 @@ module sbt_engine #(
     .clk             (clk),
     .rst             (rst),
     .req_level       (req_level),
+    .req_pin_level   (req_pin_level),
     .op_write        (op_write),
     .op_addr         (op_addr),
     .op_wdata        (op_wdata),
