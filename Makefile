@@ -57,7 +57,7 @@ $(BUILD)/hash/place.sha: $(BUILD)/hash/floorplan.sha FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "placement inputs changed"; fi
 
 CTS_INPUTS   = flow/set_rc.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/clock_slew.tcl flow/spares.tcl flow/scan.tcl flow/report_stage.tcl
-GRT_INPUTS   = flow/fastroute.tcl flow/post_grt.tcl
+GRT_INPUTS   = flow/fastroute.tcl flow/pre_grt.tcl flow/post_grt.tcl
 ROUTE_INPUTS =
 FINAL_INPUTS = flow/final_rc.tcl
 

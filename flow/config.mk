@@ -135,11 +135,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SBT_SDC_FILE           = $(SDC_FILE)
 
 # GLOBAL ROUTE
-# Layer adjustments are in fastroute.tcl, with the floorplan. Design rules,
+# Layer adjustments are in fastroute.tcl, with the floorplan, and
+# pre_grt.tcl derates M2 and M3 further for the global router. Design rules,
 # setup and hold are repaired by post_grt.tcl at both corners with the
 # global route of every net, the first stage at which the data wires and
 # the routed clock tree are both known. Hold margin in ps.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/post_grt.tcl
 export GRT_HOLD_MARGIN         = 15
 export GRT_HOLD_ITERATIONS     = 4000
