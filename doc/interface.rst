@@ -145,6 +145,7 @@ All register port signals are synchronous to ``clk_csr``, which is asynchronous 
 
 Transfers follow the usual valid and ready rule.
 A transfer takes place at a rising edge of ``clk`` at which both ``valid`` and ``ready`` are high.
+``leg_valid`` may fall without a transfer, and a withdrawn update is not taken.
 ``leg_ready`` does not depend on ``leg_valid`` in the same cycle, and ``trig_valid`` does not depend on ``trig_ready``.
 Once ``trig_valid`` is high it stays high, with ``trig_data`` unchanged, until the record is taken.
 
@@ -263,6 +264,7 @@ Throughput and latency
 ======================
 
 With ``trig_ready`` high the engine accepts one update in every cycle while each update has at most four terms whose baskets lie in distinct lanes.
+This holds while the terms send at most one record a cycle on average.
 Lane of a basket is ``basket mod LANES``, with ``LANES`` = 4 in this revision.
 An update with ``n`` terms takes ``ceil(n / 4)`` issue cycles when no two terms of a group of four share a lane, and one more cycle for each split that a shared lane causes.
 
@@ -284,7 +286,7 @@ The register port uses a four-phase handshake on ``clk_csr``:
 
 ``csr_ack`` stays high until ``csr_req`` falls, whatever the core domain does meanwhile.
 A request that ``csr_req`` raises while ``csr_ack`` is still high is taken only after ``csr_ack`` has fallen.
-An operation takes about five ``clk_csr`` cycles when the pipeline is free.
+When the pipeline is free, the block raises ``csr_ack`` at the fifth ``clk_csr`` edge after the edge at which ``csr_req`` rises, so the host sees it high at the sixth.
 Control and status registers answer in a bounded time even while the pipeline is held by ``trig_ready``.
 A table operation waits with the pipeline, so it completes only after ``trig_ready`` lets the updates ahead of it move.
 The port carries one operation at a time, so a table operation that waits this way also delays any status read behind it.
@@ -313,7 +315,7 @@ Bits that the table does not name read as 0, and writes to them are dropped.
    * - 0x0001
      - CONTROL
      - RW
-     - [0] enable; 0 after a core reset
+     - [0] enable, set and cleared whatever STATUS.stale holds; 0 after a core reset
    * - 0x0002
      - STATUS
      - RO, W1C
@@ -363,6 +365,7 @@ Bits that the table does not name read as 0, and writes to them are dropped.
      - RW
      - [1:0] position; reads return 0 in [63:2]
 
+Clearing CONTROL.enable only stops new updates. Updates already accepted complete and send their records.
 Counters are cleared by a core reset.
 UPDATES counts leg updates only, TERMS counts the terms of updates only (register operations on lane state are not terms), and TRIGGERS counts records.
 A STATUS write with bit 0 clear has no effect, and no register write sets the stale flag.
@@ -396,7 +399,7 @@ Which two updates it falls between depends on the timing of the clock-domain cro
    * - A register access while ``trig_ready`` is low
      - Control and status registers answer. A table operation waits until the updates ahead of it move on.
    * - A register access during a core reset
-     - Held without an acknowledge until the core reset ends, then performed. An acknowledge already given stays until ``csr_req`` falls. A CONTROL or STATUS write whose request is high at any time during a core reset is acknowledged without effect, so the engine stays disabled and STATUS.stale stays set. Its request can reach the core domain up to about six ``clk_csr`` cycles after the reset has ended, and the block cannot tell it from one raised just after the reset, so a CONTROL or STATUS write that is the first operation after a core reset and whose ``csr_req`` rises within 12 ``clk_csr`` cycles (240 ns) of ``rst_n`` rising may also be acknowledged without effect. Any operation that completes after the reset ends this window, such as the STATUS read with which the host starts after a core reset.
+     - Held without an acknowledge until the core reset ends, then performed. An acknowledge already given stays until ``csr_req`` falls. A CONTROL or STATUS write whose request is high at any time during a core reset is acknowledged without effect, so the engine stays disabled and STATUS.stale stays set, also when a register port reset overlaps the core reset or ends long after it. The block cannot tell such a write from one raised just after the reset, so a CONTROL or STATUS write that is the first operation after a core reset and whose ``csr_req`` rises within 240 ns of ``rst_n`` rising may also be acknowledged without effect. An operation raised after the reset ends this window when it completes. One raised before the reset may not end it, even when its ``csr_ack`` rises after the reset.
    * - A register access during a register port reset
      - Not seen. ``csr_ack`` stays low. A request is registered from the first cycle after the reset ends and is answered once the core's acknowledge and busy levels have passed the port's synchronizers, about six ``clk_csr`` cycles later.
 

@@ -305,6 +305,7 @@ Register port
 
 The port uses four-phase levels in both directions, and every level is low when the port is idle.
 The register port domain (``sbt_csr_port``) registers the pins, holds the operation in registers without reset and raises a request level.
+It also passes the registered ``csr_req`` pin to the core in a flop without reset (``req_pin_level``), which only the agent's reset flag reads.
 The core domain (``sbt_csr_agent``) performs the operation, holds the read data and raises an acknowledge level.
 The request is dropped once it is answered, and each side returns to low before the next operation.
 
@@ -336,11 +337,16 @@ BUSY       0, 1          Control and status operations take effect at the edge t
 DONE       1, 1          The request is seen low. The state goes to IDLE.
 =========  ============  ============================================================================
 
-A CONTROL or STATUS write is performed without effect while the agent's reset flag is set.
-``rst`` sets the flag, and it clears at the first of two events after the reset: an operation captured after the reset completes (DONE to IDLE), or the request level stays low and the agent idle for 256 ``clk`` cycles in a row (233 ns).
-The port raises its request level two ``clk_csr`` edges after ``csr_req``, or up to about six when it is still closing the previous operation or leaving its own reset, so a write raised during a core reset always reaches the agent while the flag is set.
+A CONTROL or STATUS write is performed without effect while the agent's reset flag is set, and reads and table operations go ahead.
+Only addresses 0x0001 and 0x0002 reach those two registers.
+``rst`` sets the flag, and it clears at the first of two events after the reset:
+
+- An operation captured after the reset completes (DONE to IDLE).
+- The agent stays idle, with its request level low and the ``csr_req`` pin seen low, for 256 ``clk`` cycles in a row (233 ns).
+
+The pin is seen through ``req_pin_level`` and a two-flop synchronizer, at most one ``clk_csr`` cycle and three ``clk`` cycles after it changes, and a register port reset does not clear that flop.
+A write whose ``csr_req`` is high during a core reset therefore keeps the count at zero for as long as the host holds it, however late the port passes it on after a port reset of its own, and it is captured while the flag is set.
 The host raises its next request only after the completed operation's ``csr_ack`` has fallen, so a request after the completing operation is never one raised during the reset.
-In the RTL of the freeze, the flag cleared at the first edge that saw the request level low, which let a write raised during a minimum-length reset take effect after it when its level arrived later (``+test=core_reset_sweep`` with ``+kind=control`` and ``+kind=status``, 40 of 185 offsets each).
 
 Control and status registers are served by the agent directly, so they answer in bounded time while ``trig_ready`` holds the pipeline.
 The port carries one operation at a time, however, so a table operation that waits behind held ``trig_ready`` also holds back any status read.
@@ -350,14 +356,10 @@ Table operations enter the pipeline in the IN slot that ``leg_ready`` leaves emp
 PRICE and POINTER act in the front end, INDEX at FO, SUMS at AC and POSITION at CP, and a BANDS write reaches the state macro with the position writes at edge 10.
 Lane state operations travel as terms with the ``csr`` flag set and report completion in cycle 9.
 
-A CONTROL or STATUS write captured before a core reset would still find its request level high afterwards, and would enable the engine or clear STATUS.stale without a reload.
-The agent therefore keeps a flag that every core reset sets and that clears once the request level is seen low.
-While the flag is set, CONTROL and STATUS writes are acknowledged without effect, and reads and table operations go ahead.
-
 Crossings
 ---------
 
-The request, acknowledge and busy levels cross through two-flop synchronizers (``sbt_sync_bit``).
+The request, request pin, acknowledge and busy levels cross through two-flop synchronizers (``sbt_sync_bit``).
 The operation fields and the read data are held stable while their level is high and are captured only after the level has passed both stages.
 We bound every crossing path with ``set_max_delay -ignore_clock_latency`` of one core period (909 ps) and remove its hold check.
 
@@ -1045,9 +1047,10 @@ RTL freeze
 
 The RTL is frozen at commit ``0dc962a``, the RTL of every run since place-4, and the freeze is declared with the first routed pass.
 A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, given in its commit message.
-Two changes were made since.
+Three changes were made since.
 The lane input and merge FIFO assertions start at the first reset, because from a random start state they fired at time 0 (commit ``92e8094``). Synthesis is unchanged by it.
 The register agent holds its core reset flag until a request raised during the reset can have arrived, because the core reset sweeps of CONTROL and STATUS writes failed at 40 of 185 offsets each (commit ``3b37872``, Register port above).
+The register agent decodes CONTROL and STATUS writes on the whole address, and its reset flag's idle count reads the ``csr_req`` pin, because unmapped writes acted on both registers and a write held through a core reset took effect after a late register port reset (commit ``f0bd059``).
 
 References
 ==========
