@@ -401,7 +401,7 @@ Which two updates it falls between depends on the timing of the clock-domain cro
    * - A register access during a core reset
      - Held without an acknowledge until the core reset ends, then performed. An acknowledge already given stays until ``csr_req`` falls. A CONTROL or STATUS write whose request is high at any time during a core reset is acknowledged without effect, so the engine stays disabled and STATUS.stale stays set, also when a register port reset overlaps the core reset or ends long after it. The block cannot tell such a write from one raised just after the reset, so a CONTROL or STATUS write that is the first operation after a core reset and whose ``csr_req`` rises within 240 ns of ``rst_n`` rising may also be acknowledged without effect. An operation raised after the reset ends this window when it completes. One raised before the reset may not end it, even when its ``csr_ack`` rises after the reset.
    * - A register access during a register port reset
-     - Not seen. ``csr_ack`` stays low. A request is registered from the first cycle after the reset ends and is answered once the core's acknowledge and busy levels have passed the port's synchronizers, about six ``clk_csr`` cycles later.
+     - Not seen. ``csr_ack`` stays low. A request is registered from the fifth ``clk_csr`` edge after ``rst_csr_n`` rises and is answered once the core's acknowledge and busy levels have passed the port's synchronizers. With the core idle and the pipeline free, ``csr_ack`` for a request held through the reset rises at the tenth edge after ``rst_csr_n`` rises.
 
 A table operation that was in the pipeline when a core reset began is performed again after the reset ends, so a table write can take effect twice, with the same data.
 Control and status operations take effect at the same edge that raises the acknowledge inside the block, so they are never repeated.

@@ -339,14 +339,16 @@ DONE       1, 1          The request is seen low. The state goes to IDLE.
 
 A CONTROL or STATUS write is performed without effect while the agent's reset flag is set, and reads and table operations go ahead.
 Only addresses 0x0001 and 0x0002 reach those two registers.
-``rst`` sets the flag, and it clears at the first of two events after the reset:
+``rst`` sets the flag, and it clears at the first cycle after the reset with the agent idle, its request level low and the ``csr_req`` pin seen low, once either of two events has come:
 
-- An operation captured after the reset completes (DONE to IDLE).
-- The agent stays idle, with its request level low and the ``csr_req`` pin seen low, for 256 ``clk`` cycles in a row (233 ns).
+- An operation has completed since the reset (DONE to IDLE).
+- 256 ``clk`` cycles (233 ns) have passed since the reset.
 
 The pin is seen through ``req_pin_level`` and a two-flop synchronizer, at most one ``clk_csr`` cycle and three ``clk`` cycles after it changes, and a register port reset does not clear that flop.
-A write whose ``csr_req`` is high during a core reset therefore keeps the count at zero for as long as the host holds it, however late the port passes it on after a port reset of its own, and it is captured while the flag is set.
-The host raises its next request only after the completed operation's ``csr_ack`` has fallen, so a request after the completing operation is never one raised during the reset.
+A pin seen low after either event is therefore a request that has ended, and the 256 cycles cover that lag for ``clk_csr`` periods up to about 200 ns.
+A write whose ``csr_req`` is high during a core reset keeps the flag set for as long as the host holds it, however late the port passes it on after a port reset of its own.
+A completion alone does not clear the flag, because a port reset can end an operation in the agent (its request level falls) while the host still holds ``csr_req``, and the port then passes the same operation on again.
+The host raises a request only after its previous one has fallen, so a request that rises after the pin is seen low is never one raised during the reset.
 
 Control and status registers are served by the agent directly, so they answer in bounded time while ``trig_ready`` holds the pipeline.
 The port carries one operation at a time, however, so a table operation that waits behind held ``trig_ready`` also holds back any status read.
@@ -399,7 +401,7 @@ The port's acknowledge and busy synchronizers reset to 1, so after its own reset
 
 A control or status operation never repeats, because its effect and DONE come at the same edge.
 A table write can take effect twice after a core reset, always with the same data.
-After a port reset a request is registered from the first cycle after the reset ends and is answered about six ``clk_csr`` cycles later, once the core's acknowledge and busy levels have passed the port's synchronizers.
+After a port reset a request is registered from the fifth ``clk_csr`` edge after ``rst_csr_n`` rises (two synchronizer stages and two distribution flops), and it is answered once the core's acknowledge and busy levels have passed the port's synchronizers: a request held through the reset sees ``csr_ack`` at the tenth edge when the core is idle.
 
 Resets
 ======
@@ -1050,7 +1052,7 @@ A later change to ``rtl/`` needs a reason from a report, a review finding or a f
 Three changes were made since.
 The lane input and merge FIFO assertions start at the first reset, because from a random start state they fired at time 0 (commit ``92e8094``). Synthesis is unchanged by it.
 The register agent holds its core reset flag until a request raised during the reset can have arrived, because the core reset sweeps of CONTROL and STATUS writes failed at 40 of 185 offsets each (commit ``3b37872``, Register port above).
-The register agent decodes CONTROL and STATUS writes on the whole address, and its reset flag's idle count reads the ``csr_req`` pin, because unmapped writes acted on both registers and a write held through a core reset took effect after a late register port reset (commit ``f0bd059``).
+The register agent decodes CONTROL and STATUS writes on the whole address, and its reset flag clears only with the ``csr_req`` pin seen low, because unmapped writes acted on both registers and a write held through a core reset took effect after a register port reset (Register port above).
 
 References
 ==========

@@ -159,19 +159,19 @@ module sbt_csr_agent #(
   // A CONTROL or STATUS write whose csr_req is high at any time during a
   // core reset would enable the engine or clear the stale flag without a
   // reload, so it is acknowledged without effect while the reset flag is
-  // set. rst sets the flag, and it clears after the reset at the first of
-  //  - an operation captured and completed here (DONE to IDLE): the host
-  //    raises its next request only after that operation's csr_ack has
-  //    fallen, so after the reset, or
-  //  - SETTLE_CYCLES clk cycles in a row (233 ns) with the agent idle, the
-  //    request level low and the csr_req pin seen low.
+  // set. rst sets the flag, and it clears at the first cycle after the reset
+  // with the agent idle, its request level low and the csr_req pin seen low,
+  // once either
+  //  - an operation has completed here since the reset (DONE to IDLE), or
+  //  - SETTLE_CYCLES clk cycles (233 ns) have passed since the reset.
   // The pin is seen through req_pin_level, a flop without reset in the
-  // register port domain, so a register port reset, which holds the
-  // request level low, does not hide a request that the host holds. A
-  // request that is high during a core reset is seen here at most one
-  // clk_csr cycle and this synchronizer after the reset's end, well inside
-  // SETTLE_CYCLES, and keeps the flag set until the operation has been
-  // captured and completed, however late the port passes it on.
+  // register port domain, at most one clk_csr cycle and this synchronizer
+  // late, so a register port reset can't hide a request that the host holds
+  // and a pin seen low after either event is a request that has ended. The
+  // settle time covers that lag for clk_csr periods up to about 200 ns.
+  // A completion alone doesn't clear the flag: a port reset can end an
+  // operation here while the host still holds its csr_req, and the port then
+  // passes the same operation on again.
   localparam int SETTLE_CYCLES = 256;
 
   logic pin_sync;
@@ -189,6 +189,7 @@ module sbt_csr_agent #(
   logic       enable_q;
   logic       stale_q;
   logic       reset_seen_q;
+  logic       done_seen_q;
   logic [7:0] settle_q;
   logic       write_control;
   logic       write_status;
@@ -196,14 +197,16 @@ module sbt_csr_agent #(
   always_ff @(posedge clk) begin
     if (rst) begin
       reset_seen_q <= 1'b1;
+      done_seen_q  <= 1'b0;
       settle_q     <= 8'd0;
     end else if (reset_seen_q) begin
-      if (req_sync || busy_q || pin_sync) begin
-        settle_q <= 8'd0;
-      end else begin
+      if (settle_q != 8'(SETTLE_CYCLES - 1)) begin
         settle_q <= settle_q + 8'd1;
       end
-      if ((ack_q && !req_sync) || (settle_q == 8'(SETTLE_CYCLES - 1))) begin
+      if (ack_q && !req_sync) begin
+        done_seen_q <= 1'b1;
+      end
+      if ((done_seen_q || (settle_q == 8'(SETTLE_CYCLES - 1))) && !pin_sync && !req_sync && !busy_q) begin
         reset_seen_q <= 1'b0;
       end
     end

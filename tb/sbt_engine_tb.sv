@@ -2990,9 +2990,9 @@ module sbt_engine_tb;
   // TEST FIRST WRITE AFTER A CORE RESET
   // One core reset for each offset, in clk_csr cycles, of a CONTROL or STATUS
   // write's csr_req from the rst_n release. Raised during the reset the write
-  // must have no effect, raised within WINDOW_CYCLES after it either outcome is
+  // must have no effect, raised within WINDOW_NS after it either outcome is
   // allowed, and raised later it must take effect.
-  localparam int WINDOW_CYCLES = 12;
+  localparam real WINDOW_NS = 240.0;
   localparam int WINDOW_FIRST = -3;
   localparam int WINDOW_LAST = 14;
   localparam int ALLOW_NONE = 0;
@@ -3059,7 +3059,7 @@ module sbt_engine_tb;
     gap_ns = request_time - release_time;
     if (gap_ns < 0.0)
       allowed = ALLOW_NONE;
-    else if (gap_ns <= real'(WINDOW_CYCLES * csr_period_ps) / 1000.0)
+    else if (gap_ns <= WINDOW_NS)
       allowed = ALLOW_EITHER;
     else
       allowed = ALLOW_EFFECT;
