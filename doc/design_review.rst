@@ -601,3 +601,41 @@ It ran ``make port_hold_faults`` and the figures check on one planted log (M6); 
      - ``scripts/signoff.sh`` stops unless both counts are integers from 1 to the machine's CPU count, before the flow starts, and prints them.
      - ``CHECK_CORES=0``, ``NUM_CORES=x`` and ``NUM_CORES=99`` each stopped the script at once.
 
+
+Review of the register agent repair
+===================================
+
+Two faults of the register agent were repaired after release 1.0: a write to an unmapped address whose bits [2:0] were 1 or 2 acted on CONTROL or STATUS, and a CONTROL or STATUS write held through a core reset inside a register port reset took effect once the port reset ended, because the port reset held the request level low while the agent's idle count ran out.
+The first repair (commit ``f0bd059``) decoded the whole address and restarted the idle count on the ``csr_req`` pin, seen through a new flop without reset in the register port domain.
+A read that had only the requirements, the changed specification and interface and the RTL hunted faults in it and confirmed each case in Verilator with tests of its own, and the bench runs written for the two faults found A1 again and A4.
+A1 and A2 led to the flag as it now stands (commit ``cd8ce59``): it clears at the first idle cycle with the request level low and the pin seen low, once an operation has completed since the reset or 256 ``clk`` cycles have passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - A1
+     - high
+     - A CONTROL write of 1 held through a minimum core reset, captured and acknowledged without effect, then a register port reset 28 to 46 ns after ``rst_n`` rose (10 of 51 offsets from 0 to 100 ns). The port reset dropped the request level, the completion cleared the flag, and after its reset the port passed the still held write on again, with effect. A second form, the write already in DONE through the core reset and a port reset 2 to 12 ns after it, broke at 6 of 21 offsets. Both forms break on release 1.0's RTL as well.
+     - A completion no longer clears the flag by itself: the pin must also be seen low, so the flag holds until the host has dropped the request.
+     - ``+test=late_port_reset`` with ``+kind=control`` and ``+kind=status`` (a port reset in each quarter ``clk_csr`` cycle for 12 cycles after ``rst_n`` rises, the write issued before or after the core reset): 5 of 98 trials failed on ``7f31ef1`` and on ``f0bd059``, none on ``cd8ce59``. The review's own sweeps on ``cd8ce59``: 0 of 51 and 0 of 21.
+   * - A2
+     - medium
+     - With ``f0bd059``, a read acknowledged before a core reset and held 215 ns or more after it kept the idle count at zero, so a CONTROL write raised 261 to 1,061 ns after ``rst_n`` rose had no effect (5 of 7 holds), outside the 240 ns window.
+     - The 256 cycles count from the reset, not from the last cycle with the pin high. After them, the first cycle with the pin seen low clears the flag.
+     - ``+test=held_acknowledge`` with ``+kind=control`` and ``+kind=status`` (holds of 0 to 50 ``clk_csr`` cycles): fails on ``f0bd059`` at holds of 10 cycles and more, passes on ``7f31ef1`` and ``cd8ce59``.
+   * - A3
+     - low
+     - The interface and the specification said a request after a register port reset is registered from the first cycle after the reset ends and answered about six ``clk_csr`` cycles later. Measured from ``rst_csr_n`` rising, the pin is first registered at the fifth edge and ``csr_ack`` rises at the tenth.
+     - Both documents count from ``rst_csr_n`` rising.
+     - The review's trace of A1.
+   * - A4
+     - low
+     - The interface and the specification said control and status operations are never repeated. A register port reset before the host sees ``csr_ack`` makes the port pass the held request on again, so the operation is performed twice with the same data.
+     - Both documents say that a core reset never repeats them and that a port reset can, with the same data.
+     - ``+test=late_port_reset`` traces; no RTL change.

@@ -404,7 +404,8 @@ Which two updates it falls between depends on the timing of the clock-domain cro
      - Not seen. ``csr_ack`` stays low. A request is registered from the fifth ``clk_csr`` edge after ``rst_csr_n`` rises and is answered once the core's acknowledge and busy levels have passed the port's synchronizers. With the core idle and the pipeline free, ``csr_ack`` for a request held through the reset rises at the tenth edge after ``rst_csr_n`` rises.
 
 A table operation that was in the pipeline when a core reset began is performed again after the reset ends, so a table write can take effect twice, with the same data.
-Control and status operations take effect at the same edge that raises the acknowledge inside the block, so they are never repeated.
+Control and status operations take effect at the same edge that raises the acknowledge inside the block, so a core reset never repeats them.
+A register port reset that comes before the host sees ``csr_ack`` makes the port pass the held request on again after its reset, so any operation, a CONTROL or STATUS write included, can then be performed twice with the same data.
 A CONTROL or STATUS write that meets a core reset has no effect (see above), and the host writes it again after reading STATUS.
 
 Resets

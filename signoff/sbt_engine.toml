@@ -52,6 +52,13 @@ plusargs = [
   "+test=table_operations +seed=40",
   "+test=reset_window +kind=control +seed=41 +verilator+rand+reset+2 +verilator+seed+41",
   "+test=reset_window +kind=status +seed=42 +verilator+rand+reset+2 +verilator+seed+42",
+  "+test=unmapped_writes +seed=43 +verilator+rand+reset+2 +verilator+seed+43",
+  "+test=held_write +kind=control +seed=44 +verilator+rand+reset+2 +verilator+seed+44",
+  "+test=held_write +kind=status +seed=45 +verilator+rand+reset+2 +verilator+seed+45",
+  "+test=late_port_reset +kind=control +seed=46 +verilator+rand+reset+2 +verilator+seed+46",
+  "+test=late_port_reset +kind=status +seed=47 +verilator+rand+reset+2 +verilator+seed+47",
+  "+test=held_acknowledge +kind=control +seed=48 +verilator+rand+reset+2 +verilator+seed+48",
+  "+test=held_acknowledge +kind=status +seed=49 +verilator+rand+reset+2 +verilator+seed+49",
 ]
 
 # CROSSINGS

@@ -1129,7 +1129,7 @@ module sbt_engine_tb;
     real    now_ns;
     longint now_ps;
     now_ns = $realtime;
-    now_ps = longint'($rtoi(now_ns * 1000.0 + 0.5));
+    now_ps = longint'(now_ns * 1000.0);
     if ((now_ps - CLK_START_PS) % period_ps == 0)
       #(0.001);
     rst_n = 1'b0;
@@ -1211,15 +1211,20 @@ module sbt_engine_tb;
   endtask
 
   // WATCHDOG
+  // Limits are set for a 20 ns clk_csr. The reset sweeps step one clk_csr
+  // cycle at a time over spans of clk_csr cycles, so the limits grow with the
+  // square of a slower period.
   initial begin
+    real scale;
     #(1.0);
+    scale = (csr_period_ns > 20.0) ? (csr_period_ns / 20.0) * (csr_period_ns / 20.0) : 1.0;
     forever begin
       #(1000.0);
-      if ($realtime > watchdog_ns) begin
+      if ($realtime > watchdog_ns * scale) begin
         $display("BENCH FAIL: watchdog at %s in test=%s", now_text(), test_name);
         $fatal(1, "watchdog");
       end
-      if ($realtime - last_progress > 60000.0) begin
+      if ($realtime - last_progress > 60000.0 * scale) begin
         $display("BENCH FAIL: no transfer for 60 us at %s in test=%s", now_text(), test_name);
         $fatal(1, "watchdog");
       end
@@ -2576,12 +2581,13 @@ module sbt_engine_tb;
 
   // A reset edge exactly at a clock edge races it in a zero-delay simulation.
   // The time goes through a real variable, because Verilator truncated $realtime
-  // to whole nanoseconds when it stood inside the expression.
+  // to whole nanoseconds when it stood inside the expression. It is rounded by a
+  // longint cast, because $rtoi returns 32 bits and wraps after 2.1 ms.
   task automatic step_off_edges();
     real    now_ns;
     longint now_ps;
     now_ns = $realtime;
-    now_ps = longint'($rtoi(now_ns * 1000.0 + 0.5));
+    now_ps = longint'(now_ns * 1000.0);
     while ((now_ps - CLK_START_PS) % period_ps == 0 || (now_ps - CSR_START_PS) % csr_period_ps == 0) begin
       #(0.001);
       now_ps++;
@@ -3126,6 +3132,360 @@ module sbt_engine_tb;
     readback_config(1'b1);
   endtask
 
+  // TEST UNMAPPED WRITES
+  // Writes of 0 and 1 to unmapped addresses whose bits [2:0] are those of
+  // CONTROL or STATUS. Each must leave CONTROL, STATUS and leg_ready as they were,
+  // on a running engine and on one that a core reset has disabled.
+  function automatic bit is_mapped(input logic [15:0] address);
+    return address <= ADDR_STALLS || in_table(address, BASE_PRICE, 1024) || in_table(address, BASE_POINTER, 256)
+           || in_table(address, BASE_INDEX, 2048) || in_table(address, BASE_SUMS, 512)
+           || in_table(address, BASE_BANDS, 512) || in_table(address, BASE_POSITION, 512);
+  endfunction
+
+  function automatic void add_alias(ref int aliases[$], input logic [15:0] address);
+    if (!is_mapped(address))
+      add_unique(aliases, int'(address));
+  endfunction
+
+  // First and last word of a span, each as a CONTROL and a STATUS alias
+  function automatic void add_span_aliases(ref int aliases[$], input logic [15:0] low, input logic [15:0] high);
+    add_alias(aliases, low | ADDR_CONTROL);
+    add_alias(aliases, low | ADDR_STATUS);
+    add_alias(aliases, (high & ~16'h7) | ADDR_CONTROL);
+    add_alias(aliases, (high & ~16'h7) | ADDR_STATUS);
+  endfunction
+
+  // A core reset with traffic offered, after which the engine is disabled with stale tables
+  task automatic disable_by_core_reset(ref int legs[$]);
+    @(posedge clk_csr);
+    #(real'(below(csr_period_ps / 2)) / 1000.0);
+    step_off_edges();
+    core_reset_min();
+    @(posedge clk_csr);
+    csr_edge_stamp = $realtime;
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_CONTROL);
+    foreach (legs[i])
+      check_kept(BASE_PRICE + 16'(legs[i]), PRIOR_PRICE, legs[i]);
+    prior_q.delete();
+  endtask
+
+  task automatic unmapped_write(input logic [15:0] address, input bit value, ref int legs[$]);
+    logic [63:0] control;
+    logic [63:0] status;
+    bit          ready_seen;
+    reg_write(address, (rand64() & ~64'h1) | 64'(value));
+    reg_read(ADDR_CONTROL, control);
+    reg_read(ADDR_STATUS, status);
+    ready_seen = 1'b0;
+    repeat (8) begin
+      @(posedge clk);
+      if (leg_ready)
+        ready_seen = 1'b1;
+    end
+    if (control !== {63'b0, m_enable})
+      fail($sformatf("write of %0d to unmapped %h changed CONTROL from %0d to %0h (interface, Register map)", value,
+                     address, m_enable, control));
+    if (status !== {63'b0, m_stale})
+      fail($sformatf("write of %0d to unmapped %h changed STATUS from %0d to %0h (interface, Register map)", value,
+                     address, m_stale, status));
+    if (ready_seen !== m_enable)
+      fail($sformatf("write of %0d to unmapped %h left leg_ready at %0d with CONTROL.enable %0d", value, address,
+                     ready_seen, m_enable));
+
+    // Back to the state under test, so that one fault is reported once
+    if (control[0] !== m_enable)
+      reg_write(ADDR_CONTROL, 64'(m_enable));
+    if (status[0] !== m_stale)
+      disable_by_core_reset(legs);
+  endtask
+
+  task automatic test_unmapped_writes();
+    string       state;
+    int          legs[$];
+    int          aliases[$];
+    logic [31:0] spans[$];
+    logic [15:0] targets[2];
+    watchdog_ns = 400000.0;
+    state = "both";
+    void'($value$plusargs("state=%s", state));
+
+    // Control page, the rest of each table page, and the pages no table uses
+    spans = '{32'h0008_0FFF, 32'h1400_1FFF, 32'h2100_2FFF, 32'h4800_4FFF, 32'h6200_6FFF, 32'h8200_8FFF,
+              32'hA200_AFFF, 32'h3000_3FFF, 32'h5000_5FFF, 32'h7000_7FFF, 32'h9000_9FFF, 32'hB000_BFFF,
+              32'hC000_CFFF, 32'hD000_DFFF, 32'hE000_EFFF, 32'hF000_FFFF};
+    foreach (spans[i])
+      add_span_aliases(aliases, spans[i][31:16], spans[i][15:0]);
+    for (int bit_index = 3; bit_index < 12; bit_index++) begin
+      add_alias(aliases, ADDR_CONTROL | (16'h1 << bit_index));
+      add_alias(aliases, ADDR_STATUS | (16'h1 << bit_index));
+    end
+    add_alias(aliases, 16'h0011);
+    add_alias(aliases, 16'h0101);
+    add_alias(aliases, 16'h0102);
+    targets = '{ADDR_STATUS, ADDR_CONTROL};
+
+    // Legs without terms keep an update at the port in every cycle
+    for (int leg = 1000; leg < 1004; leg++) begin
+      define_leg(leg, 0, 0, rand32(), 5000);
+      legs.push_back(leg);
+    end
+    random_power_on("both", legs[0]);
+    load_config();
+    enable_engine();
+    set_traffic(legs);
+    ready_mode = READY_HIGH;
+    offer_gap_pct = 0;
+    traffic_on = 1'b1;
+
+    // Running, with STATUS.stale clear
+    if (state != "disabled") begin
+      for (int value = 0; value < 2; value++)
+        foreach (aliases[i])
+          unmapped_write(16'(aliases[i]), 1'(value), legs);
+      $display("unmapped writes on a running engine: %0d addresses, each written with 0 and 1", aliases.size());
+    end
+
+    // Disabled by a core reset, with STATUS.stale set. STATUS aliases go first,
+    // because an enable that takes effect fails the per-cycle leg_ready check
+    // at once and ends the run.
+    if (state != "running") begin
+      disable_by_core_reset(legs);
+      foreach (targets[j])
+        for (int value = 1; value >= 0; value--)
+          foreach (aliases[i])
+            if (aliases[i][2:0] == targets[j][2:0])
+              unmapped_write(16'(aliases[i]), 1'(value), legs);
+      $display("unmapped writes on a disabled engine: %0d addresses, each written with 1 and 0", aliases.size());
+      enable_engine();
+    end
+
+    check_status_registers();
+    wait_idle();
+    check_counters_exact();
+    readback_config(1'b1);
+  endtask
+
+  // HELD WRITE THROUGH RESETS
+  // A CONTROL or STATUS write of 1 whose csr_req is held through a core reset
+  // must have no effect, whatever a register port reset around it or after it
+  // does to the handshake. Times are in ps from the clk_csr edge of the request.
+  int held_trials = 0;
+  int held_effects = 0;
+
+  function automatic string held_name(int kind);
+    return (kind == SWEEP_STATUS) ? "STATUS" : "CONTROL";
+  endfunction
+
+  // Reset edges in ns from the rise of csr_req
+  real held_core_fall = 0.0;
+  real held_core_rise = 0.0;
+  real held_port_fall = 0.0;
+  real held_port_rise = 0.0;
+
+  function automatic string held_text(string placement, longint core_ps);
+    return $sformatf("%s, rst_n low from %0.1f to %0.1f ns (%0.2f clk cycles), rst_csr_n low from %0.1f to %0.1f ns, released %0.1f ns after rst_n",
+                     placement, held_core_fall, held_core_rise, real'(core_ps) / real'(period_ps), held_port_fall,
+                     held_port_rise, held_port_rise - held_core_rise);
+  endfunction
+
+  task automatic held_write_trial(input int kind, input string placement, input longint core_ps,
+                                  input longint core_fall_ps, input longint port_fall_ps, input longint port_rise_ps);
+    logic [15:0] address;
+    string       trial;
+    bit          done;
+    real         request_time;
+    logic [63:0] control;
+    logic [63:0] status;
+    address = (kind == SWEEP_STATUS) ? ADDR_STATUS : ADDR_CONTROL;
+    done = 1'b0;
+    request_time = 0.0;
+    held_core_fall = 0.0;
+    held_core_rise = 0.0;
+    held_port_fall = 0.0;
+    held_port_rise = 0.0;
+    @(posedge clk_csr);
+    request_time = $realtime + real'(2 * csr_period_ps) / 1000.0 + csr_skew;
+    fork
+      begin
+        repeat (2) @(posedge clk_csr);
+        csr_edge_stamp = $realtime;
+        csr_access(1'b1, address, (rand64() & ~64'h1) | 64'h1);
+        done = 1'b1;
+      end
+      begin
+        #(real'(2 * csr_period_ps + core_fall_ps) / 1000.0);
+        step_off_edges();
+        core_on = 1'b1;
+        rst_n = 1'b0;
+        held_core_fall = $realtime - request_time;
+        #(real'(core_ps) / 1000.0);
+        step_off_edges();
+        rst_n = 1'b1;
+        held_core_rise = $realtime - request_time;
+      end
+      begin
+        #(real'(2 * csr_period_ps + port_fall_ps) / 1000.0);
+        step_off_edges();
+        rst_csr_n = 1'b0;
+        held_port_fall = $realtime - request_time;
+        #(real'(port_rise_ps - port_fall_ps) / 1000.0);
+        step_off_edges();
+        rst_csr_n = 1'b1;
+        held_port_rise = $realtime - request_time;
+      end
+      // This sees leg_ready rise one clk edge before the per-cycle check does
+      begin
+        wait (!rst_n || done);
+        wait (rst_n);
+        wait (leg_ready === 1'b1 || done);
+        if (!done)
+          fail($sformatf("leg_ready rose after a core reset met a %s write of 1 (%s; interface, Ordering of register operations)",
+                         held_name(kind), held_text(placement, core_ps)));
+      end
+    join
+
+    trial = held_text(placement, core_ps);
+    held_trials++;
+    reg_read(ADDR_CONTROL, control);
+    reg_read(ADDR_STATUS, status);
+    if (control !== 64'h0 || status !== 64'h1 || leg_ready !== 1'b0) begin
+      held_effects++;
+      fail($sformatf("%s write of 1 held through a core reset left CONTROL %0h, STATUS %0h and leg_ready %b, expected 0, 1 and 0 (%s; interface, Ordering of register operations)",
+                     held_name(kind), control, status, leg_ready, trial));
+    end
+
+    // Running again for the next trial
+    reg_write(ADDR_STATUS, (rand64() & ~64'h1) | 64'h1);
+    reg_write(ADDR_CONTROL, 64'h1);
+    clk_cycles(4);
+    if (leg_ready !== 1'b1)
+      fail($sformatf("leg_ready low after STATUS.stale was cleared and the engine enabled (%s)", trial));
+  endtask
+
+  task automatic held_write_setup(output int kind);
+    watchdog_ns = 4000000.0;
+    kind = sweep_kind();
+    if (kind != SWEEP_CONTROL && kind != SWEEP_STATUS) begin
+      $display("BENCH FAIL: test=%s needs +kind=control or +kind=status", test_name);
+      $fatal(1, "bad kind");
+    end
+
+    // An update waits at the port until the first enable
+    define_leg(1000, 0, 0, rand32(), 5000);
+    random_power_on("both", 1000);
+    load_config();
+    enable_engine();
+  endtask
+
+  // TEST HELD WRITE THROUGH A CORE RESET INSIDE A REGISTER PORT RESET
+  // The port reset is released at each delay after rst_n rises. Each delay runs
+  // once with the minimum core reset and once with a longer one, with the
+  // placements taken in turn.
+  localparam int NESTED_PLACEMENTS = 4;
+
+  task automatic nested_times(input int placement, input longint core_ps, input longint delay_ps,
+                              output string text, output longint core_fall_ps, output longint port_fall_ps,
+                              output longint port_rise_ps);
+    longint period;
+    period = longint'(csr_period_ps);
+    case (placement)
+      0: begin
+        text = "rst_csr_n before the request";
+        port_fall_ps = -(3 * period) / 2;
+        core_fall_ps = (5 * period) / 2 + longint'(below(csr_period_ps / 2));
+      end
+      1: begin
+        // 9.5 ns and 28.4 ns after csr_req at a 20 ns clk_csr
+        text = "rst_csr_n just after the request";
+        port_fall_ps = (575 * period) / 1000;
+        core_fall_ps = (1520 * period) / 1000;
+      end
+      2: begin
+        text = "rst_csr_n after the request was issued";
+        port_fall_ps = (5 * period) / 2 + longint'(below(csr_period_ps / 2));
+        core_fall_ps = port_fall_ps + period + longint'(below(csr_period_ps));
+      end
+      default: begin
+        text = "rst_csr_n two cycles before rst_n";
+        port_fall_ps = period / 4 + longint'(below(csr_period_ps / 2));
+        core_fall_ps = port_fall_ps + 2 * period;
+      end
+    endcase
+    port_rise_ps = core_fall_ps + core_ps + delay_ps;
+  endtask
+
+  task automatic test_held_write();
+    int     kind;
+    int     delays[$];
+    longint core_lengths[2];
+    int     moved;
+    held_write_setup(kind);
+
+    for (int delay = 0; delay <= 1200; delay += 20)
+      delays.push_back(delay);
+    delays = {delays, 7, 53, 95, 105, 115, 233, 251, 1213};
+    core_lengths[0] = longint'(CORE_RESET_CYCLES * period_ps);
+    core_lengths[1] = longint'(25 * period_ps + (3 * period_ps) / 10);
+    moved = 0;
+
+    foreach (delays[k])
+      for (int length = 0; length < 2; length++) begin
+        int     placement;
+        string  text;
+        longint core_fall_ps;
+        longint port_fall_ps;
+        longint port_rise_ps;
+        placement = (k + 2 * length) % NESTED_PLACEMENTS;
+        nested_times(placement, core_lengths[length], longint'(delays[k]) * 1000, text, core_fall_ps,
+                     port_fall_ps, port_rise_ps);
+        // A port reset under its minimum length is taken from before the request instead
+        if (port_rise_ps - port_fall_ps < longint'(CSR_RESET_CYCLES * csr_period_ps)) begin
+          moved++;
+          nested_times(0, core_lengths[length], longint'(delays[k]) * 1000, text, core_fall_ps, port_fall_ps,
+                       port_rise_ps);
+        end
+        held_write_trial(kind, text, core_lengths[length], core_fall_ps, port_fall_ps, port_rise_ps);
+      end
+    $display("%s write held through a core reset inside a register port reset: %0d trials, %0d with effect, %0d moved before the request",
+             held_name(kind), held_trials, held_effects, moved);
+
+    wait_idle();
+    check_counters_exact();
+    readback_config(1'b1);
+  endtask
+
+  // TEST REGISTER PORT RESET AFTER A CORE RESET
+  // The held write meets a core reset, and a register port reset of minimum
+  // length then falls in each quarter cycle of clk_csr for twelve cycles after
+  // rst_n rises. The port takes the held request again after its reset, and
+  // that must not count as a request raised after the core reset.
+  task automatic test_late_port_reset();
+    int     kind;
+    longint period;
+    longint core_ps;
+    held_write_setup(kind);
+    period = longint'(csr_period_ps);
+    core_ps = longint'(CORE_RESET_CYCLES * period_ps);
+
+    for (int step = 0; step <= 48; step++)
+      for (int issued = 0; issued < 2; issued++) begin
+        longint core_fall_ps;
+        longint port_fall_ps;
+        core_fall_ps = issued ? (5 * period) / 2 : (475 * period) / 1000;
+        port_fall_ps = core_fall_ps + core_ps + (longint'(step) * period) / 4;
+        held_write_trial(kind, issued ? "rst_n after the request was issued" : "rst_n just after the request",
+                         core_ps, core_fall_ps, port_fall_ps,
+                         port_fall_ps + longint'(CSR_RESET_CYCLES) * period + longint'(below(csr_period_ps / 4)));
+      end
+    $display("%s write held through a core reset, register port reset after it: %0d trials, %0d with effect",
+             held_name(kind), held_trials, held_effects);
+
+    wait_idle();
+    check_counters_exact();
+    readback_config(1'b1);
+  endtask
+
   // TEST REGISTER OPERATIONS ON EVERY TABLE UNDER TRAFFIC
   // Terms run in all four lanes while every table is read and written. Words in
   // use are read while they move or written with the value they hold, so the
@@ -3327,6 +3687,96 @@ module sbt_engine_tb;
     run_case("wrap");
   endtask
 
+  // TEST FIRST WRITE AFTER A HELD ACKNOWLEDGE
+  // A read is acknowledged just before a minimum core reset and its csr_req is
+  // held for a number of clk_csr cycles after csr_ack. A CONTROL or STATUS write
+  // then follows as the first operation after the reset. Raised more than
+  // WINDOW_NS after rst_n rises it must take effect, however long the read's
+  // request was held.
+  task automatic held_acknowledge_trial(input int kind, input int hold);
+    logic [15:0] address;
+    string       name;
+    real         release_time;
+    real         drop_time;
+    real         request_time;
+    bit          effect;
+    logic [63:0] value;
+    address = (kind == SWEEP_STATUS) ? ADDR_STATUS : ADDR_CONTROL;
+    name = (kind == SWEEP_STATUS) ? "STATUS" : "CONTROL";
+    repeat (4) @(posedge clk_csr);
+    csr_hold_after_ack = hold;
+    fork
+      reg_read(ADDR_ID, value);
+      begin
+        wait (csr_ack);
+        #(3.0);
+        step_off_edges();
+        core_reset_min();
+        release_time = $realtime;
+      end
+      begin
+        @(negedge csr_req);
+        drop_time = $realtime;
+      end
+    join
+    csr_hold_after_ack = 0;
+    fork
+      begin
+        csr_edge_stamp = $realtime;
+        csr_access(1'b1, address, (rand64() & ~64'h1) | 64'h1);
+      end
+      begin
+        @(posedge csr_req);
+        request_time = $realtime;
+      end
+    join
+
+    reg_read(address, value);
+    effect = (kind == SWEEP_STATUS) ? !value[0] : value[0];
+    $display("hold %0d: read's csr_req fell %0.3f ns and the %s write's rose %0.3f ns after rst_n, %s", hold,
+             drop_time - release_time, name, request_time - release_time, effect ? "took effect" : "had no effect");
+    if (!effect && request_time - release_time > WINDOW_NS)
+      fail($sformatf("%s write raised %0.3f ns after rst_n had no effect after a read held %0d cycles past its csr_ack (interface, Ordering of register operations)",
+                     name, request_time - release_time, hold));
+
+    // The model follows what was read, and the engine is left disabled
+    if (kind == SWEEP_STATUS) begin
+      m_stale = value[0];
+    end else begin
+      m_enable = value[0];
+      enable_known = 1'b1;
+      if (!effect) begin
+        stall_min = 0;
+        stall_max = 0;
+      end
+      if (value[0])
+        reg_write(ADDR_CONTROL, 64'h0);
+    end
+  endtask
+
+  task automatic test_held_acknowledge();
+    int kind;
+    int holds[$];
+    watchdog_ns = 400000.0;
+    kind = sweep_kind();
+    if (kind != SWEEP_CONTROL && kind != SWEEP_STATUS) begin
+      $display("BENCH FAIL: test=held_acknowledge needs +kind=control or +kind=status");
+      $fatal(1, "bad kind");
+    end
+    define_leg(1000, 0, 0, rand32(), 5000);
+    random_power_on("both", 1000);
+    load_config();
+
+    holds = '{0, 5, 10, 12, 15, 20, 50};
+    foreach (holds[i])
+      held_acknowledge_trial(kind, holds[i]);
+
+    reg_write(ADDR_STATUS, 64'h1);
+    enable_engine();
+    wait_idle();
+    readback_config(1'b1);
+  endtask
+
   // MAIN
   initial begin
     foreach (m_price[i]) begin
@@ -3374,6 +3824,10 @@ module sbt_engine_tb;
       "csr_reset_sweep": test_csr_reset_sweep();
       "table_operations": test_table_operations();
       "reset_window": test_reset_window();
+      "unmapped_writes": test_unmapped_writes();
+      "held_write": test_held_write();
+      "late_port_reset": test_late_port_reset();
+      "held_acknowledge": test_held_acknowledge();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $fatal(1, "unknown test");
