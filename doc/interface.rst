@@ -11,6 +11,7 @@ Ports
 
 All leg and trigger ports are synchronous to ``clk``.
 All register port signals are synchronous to ``clk_csr``, which is asynchronous to ``clk``.
+The handshake, the resets and the ordering rules of the register port hold for any ``clk_csr`` period from 20 ns to 100 ns, and its port budgets are given at 20 ns.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +106,7 @@ All register port signals are synchronous to ``clk_csr``, which is asynchronous 
      - 1
      -
      - south
-     - Register port clock, 20 ns
+     - Register port clock, period from 20 ns to 100 ns
    * - ``rst_n``
      - in
      - 1

@@ -20,7 +20,7 @@ Targets
 Item                       Target
 =========================  ==========================================================
 ``clk``                    909 ps (1.1 GHz) at SS, 0.63 V, 100 C, 5% OCV
-``clk_csr``                20 ns, asynchronous to ``clk``
+``clk_csr``                20 ns to 100 ns, timed at 20 ns, asynchronous to ``clk``
 Modes                      ``func``, and ``shift`` with both clocks at 10 ns
 Uncertainty                27 ps setup, 8 ps hold, hold met at SS and FF
 Leg port budget            410 ps outside the block, each direction
@@ -346,6 +346,7 @@ Only addresses 0x0001 and 0x0002 reach those two registers.
 
 The pin is seen through ``req_pin_level`` and a two-flop synchronizer, at most one ``clk_csr`` cycle and three ``clk`` cycles after it changes, and a register port reset does not clear that flop.
 A pin seen low after either event is therefore a request that has ended, and the 256 cycles cover that lag for ``clk_csr`` periods up to about 200 ns.
+The register port is specified up to 100 ns, which keeps that margin, and its register port and reset tests passed at 25, 40 and 100 ns as well as 20 ns (run record *Register agent repair*).
 A write whose ``csr_req`` is high during a core reset keeps the flag set for as long as the host holds it, however late the port passes it on after a port reset of its own.
 A completion alone does not clear the flag, because a port reset can end an operation in the agent (its request level falls) while the host still holds ``csr_req``, and the port then passes the same operation on again.
 The host raises a request only after its previous one has fallen, so a request that rises after the pin is seen low is never one raised during the reset.

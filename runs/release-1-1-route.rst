@@ -418,3 +418,24 @@ Its detailed route on 12 threads, against t6's:
 The derates took a fifth of the first pass's markers off M2 and M3 at no cost in that pass's time, and the second pass then ended with a third fewer markers, 5 minutes sooner.
 g1 was stopped at 03:31, after its second pass, for the session's end, so its whole route time, the later passes and its timing after the route were not measured, and the hook is not committed.
 Its global route read setup 5.1 ps worse at SS and hold 5.1 ps better at FF than t6's, with 23% less total negative slack, a change that the routed repair would take up.
+
+r1 and r2: the repaired register agent
+--------------------------------------
+
+r1 was ``make signoff NUM_CORES=12 CHECK_CORES=3 SIGNOFF_FLAGS=--record`` from a clean clone of ``3ba3de6`` (the first register agent repair, ``f0bd059``, and the M2 and M3 derates of g1 committed in ``flow/pre_grt.tcl``).
+It was stopped in its global route at 18:00, after 63 minutes, because the review of that repair had found A1 and A2 (``runs/register-agent.rst``) and its RTL was replaced.
+Its placement read setup +5.8 ps and hold -9.5 ps, and its tree stage setup +43.4 ps at SS.
+
+r2 is the same command from a clean clone of ``cd8ce59``, the repaired RTL, started at 18:00.
+The machine was shared during it with the bench runs of the repair, a CI run on 3 threads and a routing study on at most 3, so its times are upper bounds:
+
+::
+
+   stage                          elapsed      notes
+   synthesis                      6 min        50,289 cells, 11,400 flops
+   floorplan                      3 min
+   placement                      27 min       57,664 cells; setup -51.2 ps (tns -803.6), hold -7.3 ps
+   clock tree                     11 min
+   global route and repair        66 min       overflow 0; setup -43.1 ps SS (tns -44.3), hold -13.1 ps FF
+   detailed route, pin access     10 min
+   detailed route, pass 0         38 min       18,851 violations (g1: 18,810), 27 GB peak
