@@ -10,7 +10,7 @@ Every figure in these notes names its run.
 
 Release 1.0 carries two faults of the register agent that the RTL of main repairs (README, Status).
 A write to an unmapped address whose bits [2:0] are 1 or 2 acts on CONTROL or STATUS, so a top's software must write only the addresses of the register map.
-A CONTROL or STATUS write held through a core reset can take effect after a register port reset that overlaps the core reset or follows it closely, so a top should apply ``rst_csr_n`` only with ``csr_req`` low, or read STATUS and rewrite CONTROL after such a pair of resets.
+A CONTROL or STATUS write held through a core reset can take effect after a register port reset that overlaps the core reset or follows it closely, so a top should keep ``csr_req`` low from before ``rst_csr_n`` falls until it has risen, or read STATUS and rewrite CONTROL after such a pair of resets.
 The repaired RTL has no signed-off layout yet, so no views of it exist.
 The figures come from run8, the release run (run record *Release run (run8)*), and from the ``signoff run --release`` on each revision's database, ``build/signoff-release`` for the base and ``build/signoff-strip`` for the reduced revision.
 Run8's databases are those after each revision's swap stages and, in the base, the band clearance, the ones that its sign-off read.
