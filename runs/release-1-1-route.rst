@@ -439,3 +439,12 @@ The machine was shared during it with the bench runs of the repair, a CI run on 
    global route and repair        66 min       overflow 0; setup -43.1 ps SS (tns -44.3), hold -13.1 ps FF
    detailed route, pin access     10 min
    detailed route, pass 0         38 min       18,851 violations (g1: 18,810), 27 GB peak
+   detailed route, pass 1         38 min       2,443 violations (g1: 2,366 in 28.0 min), 30 GB peak
+   detailed route, passes 2 to 6  32 min       1,831 / 37 / 6 / 6 / 0 violations after 17.3, 9.4, 1.1, 0.1 and 3.9 min
+   detailed route, whole          1 h 58 min   routing 1 h 48 min, 570,422 um and 651,372 vias, 0 violations
+   routed repair session          5 min        setup -44.5 to +11.0 ps SS, hold -18.7 to +13.0 ps FF,
+                                               62 slew misses to 0; 223 cells added, 7 resized, 229 nets unrouted
+
+The routed database of the repaired RTL reached the routed repair with setup at SS 93 ps better than t2's and t6's (-44.5 against -137.1 ps), and its repair ended as theirs did (+11.0 ps at SS, +13.0 ps at FF).
+The derates of g1 held on a whole route: the first two passes read 18,851 and 2,443 markers against g1's 18,810 and 2,366, and the route came to 0 violations in 1 h 48 min of routing, the time of t6's route, with the machine shared during its first two passes.
+The routed repair's route was running when this record was written (22:05), and the session's end stops r2 there, so r2 gives no sign-off of the repaired RTL.
