@@ -68,9 +68,21 @@ if {[env_var_equals PORT_HOLD_STEP report]} {
 
 # Nets without wires (the balance's changes, on its database before the
 # route) are estimated from their placement, as the balance estimated them.
-eco_load $input $spef 1
+# OpenROAD 26Q2's estimate_parasitic_net reads the estimator's block, which
+# only a whole-design estimate sets, and crashes without it (signal 11 in
+# computeAverageCutResistance, on r2's first pass). An estimate with the
+# detailed-routing source sets the block and changes no parasitics, so the
+# extraction read above stands for every routed net.
+eco_load $input $spef
 set block [ord::get_db_block]
+est::estimate_parasitics_cmd detailed_routing ""
 est::set_parasitics_src placement
+set estimated 0
+foreach net [eco_unrouted] {
+  est::estimate_parasitic_net [sta::find_net [$net getName]]
+  incr estimated
+}
+puts "port hold nets estimated without wires $estimated"
 remove_fillers
 set cells_before [eco_cells]
 set pins_before [eco_net_pins]
