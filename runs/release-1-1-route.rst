@@ -447,4 +447,77 @@ The machine was shared during it with the bench runs of the repair, a CI run on 
 
 The routed database of the repaired RTL reached the routed repair with setup at SS 93 ps better than t2's and t6's (-44.5 against -137.1 ps), and its repair ended as theirs did (+11.0 ps at SS, +13.0 ps at FF).
 The derates of g1 held on a whole route: the first two passes read 18,851 and 2,443 markers against g1's 18,810 and 2,366, and the route came to 0 violations in 1 h 48 min of routing, the time of t6's route, with the machine shared during its first two passes.
-The routed repair's route was running when this record was written (22:05), and the session's end stops r2 there, so r2 gives no sign-off of the repaired RTL.
+The session that started r2 ended during the routed repair's route, but r2 was not stopped with it and went on to the clock balance (``logs/5_4_eco_route.log``, ``logs/5_5_eco_vt.log``, ``logs/5_7_clock_balance*.log``):
+
+::
+
+   stage                          elapsed      notes
+   routed repair's route          1 h 20 min   routing, after pin access of 8.8 and 9.0 min; 813 nets rerouted (509 asked, 304 not), 56,672 kept;
+                                               2,548 / 551 / 510 / 3 / 1 / 1 / 0 violations after passes of 31.1, 28.8, 10.2,
+                                               8.3, 0.1, 0 and 1.2 min; 567,109 um and 652,426 vias; 30.8 GB peak
+   routed                                      setup +11.1 ps SS, hold +16.6 ps SS, hold -1.7 ps FF (1 endpoint), no slew miss
+   threshold swap                              0 cells swapped; setup +11.1 ps SS, hold +2.1 ps FF
+   clock balance session                       then the port hold's first pass, which stopped with signal 11 23 min
+                                               after the swap had ended
+
+The routed repair's route left one endpoint at -1.7 ps at FF, and the threshold swap read it at +2.1 ps, both under the 6 ps goal, which the balance's repair at a margin of 13 ps takes up.
+The port hold's first pass stopped in ``est::EstimateParasitics::computeAverageCutResistance``: it estimated the nets without wires net by net, and the estimator knows the block only once a whole estimate has run, which ``read_spef`` does not do.
+Commit ``7fac938`` sets the estimator's block in the stage before those estimates, with no change of parasitics, and the stage then ran on r2's balanced database: 456 nets estimated without wires, the worst port +13.7 ps at FF, no cell added.
+r2 was started again on ``7fac938`` in its own folder, and make redid the stages whose inputs had changed, from the clock balance on:
+
+::
+
+   balance, SS                    tap spread 44.4 to 12.8 ps; macro advance -20.0 to 21.4 ps, 1 of 21 SRAMs behind
+   balance repaired               setup +5.4 ps SS, hold +13.0 ps FF
+   balance cells                  233 added (18.65 um2), 98 swapped, 7 resized, 18 macro inputs moved
+   port hold, first pass          0 cells; worst port +13.7 ps at FF (u_csr_port.addr_q[7])
+
+The balance took 18.65 um2, over the 11.0 um2 share of the area budget (design review P4).
+The machine that held r2 was replaced during the balance's route, and r2's build folder went with it, so r2 gives no sign-off of the repaired RTL.
+
+r3: the repaired register agent on a new machine
+------------------------------------------------
+
+r3 is ``make signoff NUM_CORES=12 CHECK_CORES=3 SIGNOFF_FLAGS=--record ROUTE_LOCK=...`` from a clean clone of ``7fac938`` on the replacement machine (15 cores, 47 GB), with nothing built, started at 03:32 UTC.
+A CI run on 3 threads shared the machine during its first stages.
+Synthesis took 3 minutes here, against 6 on the previous machine.
+Its stages (``build/sbt_engine/logs``):
+
+::
+
+   stage                          finished   notes
+   synthesis                      03:35      50,289 cells
+   placement                      03:50
+   clock tree                     04:00
+   global route and repair        04:46      45 min; setup -43.13 ps SS, hold -13.05 ps FF (r2's figures)
+   detailed route                 05:46      45.8 min; pin access 3.9 min, pass 0 12.7 min with 18,851 violations,
+                                             then 1,420 / 31 / 6 / 6 / 0; 570,422 um, 651,367 vias, 30.9 GB peak (r2's route)
+   routed repair session                     setup +11.0 ps SS, hold +13.0 ps FF, 223 cells, 0 slew misses (r2's figures)
+   routed repair's route                     2,263 / 511 / 503 / 3 / 1 / 1 / 0 violations
+   clock balance                             233 cells (18.65 um2), 98 swapped, 7 resized, 18 macro inputs moved
+   port hold, first pass                     0 cells; worst port +13.7 ps at FF
+   balance's route                           482 nets asked, 294 not, 56,942 kept; setup +5.2 ps SS, hold +18.6 ps SS
+   port hold, second pass                    0 cells; worst port +10.4 ps at FF (u_csr_port.addr_q[10]), no route
+   final database                 07:21
+   base sign-off                  08:09      on 3 threads, beside the reduced revision's ECO
+   reduced revision's balance     08:20      stopped with signal 11
+
+Every stage up to the clock balance repeats r2's figures exactly on this machine.
+The whole sign-off of the base (``signoff run signoff/sbt_engine.toml -j 3 --record``) ended ``SIGNOFF PASS sbt_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, and every project check of the base in ``make signoff`` passed (``signoff level sbt_engine: 10 passed, 0 failed``).
+Its figures (``build/signoff/report.json``):
+
+::
+
+   setup  func   SS +5.20 ps   TT +185.9 ps   FF +231.7 ps     shift SS +4,643.5 ps
+   hold   func   SS +16.0 ps   TT +18.1 ps    FF +10.4 ps      shift equal to func
+   IR drop 1.54% (10.76 mV); power 65.03 mW; utilization 48.98%; cell area 9,272.4 um2; 56,951 placed cells;
+   wire 567,389 um, 653,978 vias, 0 router violations; die 317.088 x 144.180 um
+   tap spread on sign-off's parasitics: 14.9 ps SS, 16.3 ps FF; macro advance -18.9 to 25.2 ps SS
+   macro hold at the SRAM inputs: 14.4 ps FF, 54.4 ps SS at worst (u_fanout g_bank[3].g_half[1] wd_in[19])
+
+The reduced revision's ECO ran beside those checks on 12 threads and stopped in its clock balance with signal 11, in ``est::EstimateParasitics::computeAverageCutResistance`` called from ``estimateWireParasiticSteiner``, after the balance had tuned the taps (spread 14.1 ps at SS) and as it began on the first macro's feed.
+It is the fault that ``7fac938`` mended in the port hold: the balance estimates single nets before any whole estimate has set the estimator's block.
+On the base the balance's feed lift runs first, which does not happen in the reduced revision (``balance macro feeds lifted 0``), and that is the difference suspected, not yet traced.
+So r3 gives no reduced revision, and its four later steps failed for want of one (``signoff level sbt_engine_strip: 0 passed, 5 failed``).
+The same mend in ``flow/clock_post_balance.tcl`` and a run of the reduced revision are open.
+

@@ -43,4 +43,5 @@ rec1,sbt_engine,recording run from a clean clone of 5f207f7 on a new machine (8 
 t6,sbt_engine,make signoff on 12 threads from a clean clone (ddd37a6; restarted on a58ff35 in its tree stage): global route as t2; detailed route 1 h 48 min; routed repair as t3 and t4 (setup +10.3 SS; hold +13.0 FF); its route over 1 h (passes of 25.6 and 24.2 min for 627 nets); stopped for g1,-121.3,-950.5,-10.4,0,not run,45360,,,runs/release-1-1-route.rst
 g1,sbt_engine,t6's tree-stage database through global route with M2 and M3 derated to 0.5 and 0.35 for the global router alone (uncommitted hook); detailed route on 12 threads,-126.4,-725.3,-5.3,0,see record,45360,,,runs/release-1-1-route.rst
 r1,sbt_engine,make signoff on 12 threads from a clean clone of 3ba3de6 (first register agent repair f0bd059; M2 and M3 global-route derates committed): placement setup +5.8 hold -9.5; tree setup +43.4 SS; stopped in global route for the repaired RTL,5.8,0,-9.5,,not run,45360,,,runs/release-1-1-route.rst
-r2,sbt_engine,make signoff on 12 threads from a clean clone of cd8ce59 (repaired register agent): global route setup -43.1 SS hold -13.1 FF overflow 0; detailed route 0 violations (1 h 48 min of routing); routed repair setup +11.0 SS hold +13.0 FF (223 cells); stopped in the routed repair's route by the session's end,11.0,0,13.0,0,not run,45360,,,runs/release-1-1-route.rst
+r2,sbt_engine,make signoff on 12 threads from a clean clone of cd8ce59 (repaired register agent): detailed route 0 violations (1 h 48 min of routing); routed repair setup +11.0 SS hold +13.0 FF (223 cells) and its route (813 nets rerouted) setup +11.1 SS hold -1.7 FF; port hold first pass crashed (signal 11) and was mended in 7fac938; restarted from the balance (233 cells 18.65 um2; setup +5.4 SS hold +13.0 FF); machine replaced in the balance route,5.4,0,13.0,0,not run,45360,,,runs/release-1-1-route.rst
+r3,sbt_engine,make signoff on 12 threads from a clean clone of 7fac938 on a new machine: every stage to the balance as r2; port hold 0 cells in both passes (+10.4 FF); SIGNOFF PASS of the base (28 passed; setup +5.20 SS; hold +10.4 FF); reduced revision stopped in its clock balance with signal 11,5.2,0,10.4,0,0,45718,9272,56951,runs/release-1-1-route.rst
