@@ -427,7 +427,7 @@ The specification's post-route clock balance, the spare flops' exceptions to the
      - medium
      - The floors are design-wide, so a change can take many endpoints from 12 ps down to just over 3 ps, which the repair must then restore, with cells that the area budget does not count.
      - None yet. The stage reports its cells and area: 79 cells (6.87 um2) on b1 and 130 (10.59 um2) on b2 with the hold margin at 13 ps, so the share is now 11.0 um2.
-     - t3: 191 cells (13.92 um2), over the share; t4: 119 cells (9.56 um2), inside it. Open: no cap on the stage's area.
+     - t3: 191 cells (13.92 um2), over the share; t4: 119 cells (9.56 um2), inside it; r3: 233 cells (18.65 um2), over it. Open: no cap on the stage's area.
    * - P5
      - medium
      - A scan hop between taps that the balance delays differently loses hold in ``shift`` only.
@@ -559,7 +559,7 @@ It ran ``make port_hold_faults`` and the figures check on one planted log (M6); 
      - medium
      - The first pass's 3 ps over the second pass's margin is smaller than the 6.6 ps by which t4's balance route moved FF hold, so the second pass may route anyway and the saving may not come.
      - None in the margins: the saving is stated as expected until a run shows it, and the second pass keeps the result correct either way.
-     - Open: t6's first pass ``repaired``, its second pass ``input`` and whether a second route ran.
+     - r3 (the first full run of the two-pass stage): first pass ``repaired`` +13.7 ps with no cell, second pass ``input`` +10.4 ps at FF with no cell, and no second route ran. Sign-off read hold +10.4 ps at FF over all endpoints.
    * - M3
      - medium
      - Each pass put up to two cells in front of one input, so four could stack, and the first pass's cells come after the balance's setup guard.
