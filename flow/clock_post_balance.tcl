@@ -39,6 +39,16 @@ proc balance_net_pins {} {
 
 eco_load $input 5_7_clock_balance_input.spef
 set block [ord::get_db_block]
+# OpenROAD 26Q2's estimate_parasitic_net reads the estimator's block, which
+# only a whole-design estimate sets, and crashes without it (signal 11 in
+# computeAverageCutResistance). On the base a tap delay cell (insert_buffer)
+# went in before the first net estimate, and no crash came; the reduced
+# revision adds no tap delay cell and lifts no macro feed, so the first
+# macro's net estimate came first and crashed (r3). An estimate with the
+# detailed-routing source sets the block and changes no parasitics, so the
+# extraction read above stands for every routed net, as in the port hold
+# stage.
+est::estimate_parasitics_cmd detailed_routing ""
 est::set_parasitics_src placement
 remove_fillers
 set cells_before [eco_cells]
