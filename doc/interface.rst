@@ -427,7 +427,7 @@ No reset changes the content of any table.
      - 4 ``clk`` cycles (3.64 ns)
      - Clears the pipeline, the merge buffers, the counters, CONTROL.enable and the core side of the handshake, and sets STATUS.stale. Updates and records in flight are lost. ``leg_ready`` is low within two ``clk`` edges of assertion and ``trig_valid`` within three, and both stay low until the core leaves reset, and ``leg_ready`` stays low after that until the host sets CONTROL.enable.
    * - ``rst_csr_n``
-     - 4 ``clk_csr`` cycles (80 ns)
+     - 4 ``clk_csr`` cycles (80 ns at 20 ns)
      - Clears the register port side of the handshake. ``csr_ack`` is low within three ``clk_csr`` edges and stays low until the reset has ended and a new request is answered. An operation that the core had already started is completed inside the block, and its acknowledge is not passed on.
 
 Both resets may be applied together, in any order and overlap.

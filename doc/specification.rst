@@ -403,7 +403,7 @@ The port's acknowledge and busy synchronizers reset to 1, so after its own reset
 A core reset never repeats a control or status operation, because its effect and DONE come at the same edge.
 A register port reset before the host sees ``csr_ack`` can, since the port passes the held request on again after its reset, and the second performance has the same data.
 A table write can take effect twice after a core reset, always with the same data.
-After a port reset a request is registered from the fifth ``clk_csr`` edge after ``rst_csr_n`` rises (two synchronizer stages and two distribution flops), and it is answered once the core's acknowledge and busy levels have passed the port's synchronizers: a request held through the reset sees ``csr_ack`` at the tenth edge when the core is idle.
+After a port reset a request is registered from the fifth ``clk_csr`` edge after ``rst_csr_n`` rises (two synchronizer stages and two distribution flops), and it is answered once the core's acknowledge and busy levels have passed the port's synchronizers: ``csr_ack`` for a request held through the reset rises at the tenth edge when the core is idle.
 
 Resets
 ======

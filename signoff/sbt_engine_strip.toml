@@ -73,7 +73,7 @@ name = "fakeram_256x64"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_csr_port.req_level*", "u_csr_port.req_pin_level*", "u_csr_agent.ack_level*", "u_csr_agent.busy_level*"]
-reason = "the register port's request level enters the core through a two-flop synchronizer, and the core's acknowledge and busy levels enter the register port domain the same way; each is a level held until the other side answers. The registered csr_req pin (req_pin_level) enters the core through a two-flop synchronizer of its own, which only the core reset flag's settle count reads"
+reason = "the register port's request level enters the core through a two-flop synchronizer, and the core's acknowledge and busy levels enter the register port domain the same way; each is a level held until the other side answers. The registered csr_req pin (req_pin_level) enters the core through a two-flop synchronizer of its own, which only the core reset flag reads"
 
 [[crossing]]
 scheme = "qualified"
