@@ -68,15 +68,32 @@ if {[env_var_equals PORT_HOLD_STEP report]} {
 
 # Nets without wires (the balance's changes, on its database before the
 # route) are estimated from their placement, as the balance estimated them.
-# OpenROAD 26Q2's estimate_parasitic_net reads the estimator's block, which
-# only a whole-design estimate sets, and crashes without it (signal 11 in
-# computeAverageCutResistance, on r2's first pass). An estimate with the
-# detailed-routing source sets the block and changes no parasitics, so the
-# extraction read above stands for every routed net.
 eco_load $input $spef
 set block [ord::get_db_block]
+# OpenROAD 26Q2's estimate_parasitic_net reads the estimator's block and
+# crashes without it (signal 11 in computeAverageCutResistance). A resizer
+# command sets the block for the length of its own edit and then drops the
+# estimator's database callbacks; a whole-design estimate sets the block
+# too but leaves the callbacks on, so that every later edit outside the
+# resizer (fillers removed, a feed moved) marks its nets, and the next
+# resizer command stops on them (EST-0104, inconsistent parasitics state).
+# So an estimate with the detailed-routing source, which changes no
+# parasitics, sets the block, and a resizer command with nothing to do,
+# remove_buffers on a macro, drops the callbacks again. The extraction read
+# above stands for every routed net.
 est::estimate_parasitics_cmd detailed_routing ""
 est::set_parasitics_src placement
+set probe ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set probe $inst
+    break
+  }
+}
+if {$probe eq ""} {
+  utl::error FLW 996 "No macro to end the estimator's callbacks with."
+}
+rsz::remove_buffers_cmd [list [sta::find_instance [$probe getName]]]
 set estimated 0
 foreach net [eco_unrouted] {
   est::estimate_parasitic_net [sta::find_net [$net getName]]
