@@ -17,14 +17,18 @@ FAULTS = {
     "bump_off_strap": "supply",
     "mixed_corner": "corners",
     "sdc_source": "sdc commands",
-    "sdc_read_sdc": "sdc commands",
-    "sdc_package": "sdc commands",
-    "sdc_procedure": "sdc commands",
+    # An SDC that reads a file or calls a procedure stops the session that
+    # times the reference pins, so that check fails too.
+    "sdc_read_sdc": ("sdc commands", "reference arrival"),
+    "sdc_package": ("sdc commands", "reference arrival"),
+    "sdc_procedure": ("sdc commands", "reference arrival"),
     # A pin that the netlist does not hold has no arrival either.
     "reference_pin_unknown": ("reference pins", "reference arrival"),
     "reference_stale": "reference pins",
     "reference_pin_far": "reference arrival",
 }
+ITEMS = ("files", "M7 bands", "ports", "supply", "corners", "sdc commands", "reference pins",
+         "reference arrival", "settings", "LEF")
 here = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(here, "..", "..", "flow", "views"))
 import arrivals  # noqa: E402
@@ -185,7 +189,15 @@ def run_check(prefix):
     result = subprocess.run([openroad, "-python", "-no_splash", "-exit", check_script],
                             env=dict(os.environ, VIEWS_PREFIX=prefix), capture_output=True, text=True)
     lines = [line for line in result.stdout.splitlines() if re.match(r"(PASS|FAIL)  ", line)]
-    failed = {line[6:22].strip() for line in lines if line.startswith("FAIL")}
+    # An item's name fills 16 columns and may run past them ("reference
+    # arrival"), so it is told by the longest of the checker's own names
+    # that begins the line.
+    failed = set()
+    for line in lines:
+        if line.startswith("FAIL"):
+            text = line[6:]
+            names = [item for item in ITEMS if text.startswith(item + " ")]
+            failed.add(max(names, key=len) if names else text[:16].strip())
     return result.returncode, failed, lines
 
 
