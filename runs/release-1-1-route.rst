@@ -521,3 +521,69 @@ On the base the balance's feed lift runs first, which does not happen in the red
 So r3 gives no reduced revision, and its four later steps failed for want of one (``signoff level sbt_engine_strip: 0 passed, 5 failed``).
 The same mend in ``flow/clock_post_balance.tcl`` and a run of the reduced revision are open.
 
+
+r4 and r5: the estimator's state in the clock balance
+-----------------------------------------------------
+
+r4 is ``make signoff NUM_CORES=12 CHECK_CORES=3 SIGNOFF_FLAGS=--record ROUTE_LOCK=...`` in a clone of ``60874b0`` whose build folder held r3's results, started at 16:05 UTC.
+``38961e6`` had put the port hold's mend of ``7fac938`` into ``flow/clock_post_balance.tcl`` (an estimate with the detailed-routing source, which sets the estimator's block), so make redid the base from its clock balance on.
+The balance read its input exactly as r3 did (setup +11.1 ps SS, hold +2.1 ps FF, tap spread 44.4 ps) and then stopped at its first tap delay cell with ``[ERROR EST-0104] inconsistent parasitics state``, so r4 gave no database.
+
+Cause, read in the estimator's source for OpenROAD 26Q2 and shown on the reduced revision's r3 database by a probe script (not committed): a whole estimate sets the estimator's block and also registers its database callbacks, and only the end of a resizer command drops them again.
+With the callbacks on, every edit outside the resizer marks its nets (the fillers removed, a feed moved), and the next resizer command (``insert_buffer``, ``repair_timing``) refuses to start while nets are marked.
+Before ``38961e6`` the base's first tap delay cell (``insert_buffer``) set the block and dropped the callbacks at its end, so no estimate came before a block was set; the reduced revision adds no tap delay cell and lifts no macro feed, so its first macro's net estimate came first and crashed (r3).
+In the probe, after the fillers were removed and one pin reconnected, ``insert_buffer`` stopped with EST-0104; with ``remove_buffers`` on a macro (a resizer command with nothing to do, which warns RSZ-0097 and removes nothing) run right after the estimate, the same insertion went through.
+``cd3bb6c`` runs that command after the estimate in the clock balance and in the port hold, whose delay cells also go in after the fillers are removed (its first pass on r2 and r3 added no cell, so it had not met this).
+The balance session alone on r3's reduced-revision input (the balance's sign-off settings, 2 threads) then ran to its end: taps at 14.1 ps spread, the 21 macros tuned in both passes, setup +11.2 ps SS and hold +10.0 ps FF after balancing.
+
+r5 is the same make on ``cd3bb6c`` in the same clone, started at 16:38 UTC.
+The base repeats r3 stage by stage and figure by figure:
+
+::
+
+   stage                          finished   notes
+   clock balance session          16:49      233 cells (18.65 um2), 98 swapped, 7 resized, 18 macro inputs moved;
+                                             repaired setup +5.4 ps SS, hold +13.0 ps FF
+   port hold, first pass                     0 cells; 456 nets estimated; worst port +13.7 ps at FF
+   balance's route                17:27      482 nets asked, 294 not, 56,942 kept; 28.3 min of detailed route;
+                                             setup +5.2 ps SS, hold +18.6 ps SS, +6.8 ps FF
+   tap spread                                14.9 ps SS, 16.3 ps FF
+   port hold, second pass         17:31      0 cells; worst port +10.4 ps at FF (u_csr_port.addr_q[10]), no route
+   final database and GDS         17:37
+   base sign-off                  18:31      on 3 threads, beside the reduced revision's ECO
+
+The whole sign-off of the base ended ``SIGNOFF PASS sbt_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, and every project check of the base in ``make signoff`` passed.
+Its figures (``build/signoff/report.json``) equal r3's: setup +5.20 ps SS, +185.9 ps TT, +231.7 ps FF; hold +16.0 ps SS, +18.1 ps TT, +10.4 ps FF (shift mode the same); IR drop 1.54% (10.76 mV); 65.03 mW; utilization 48.98%; cell area 9,272.4 um2; 56,951 placed cells; 567,389 um of wire, 653,978 vias, 0 router violations.
+
+The reduced revision followed the base's final database on 12 threads, beside the base's checks on 3 (``build/sbt_engine_strip/logs``):
+
+::
+
+   stage                          finished   notes
+   outline, placement, repair     17:40
+   detailed route                 18:26      36.1 min; 0 violations
+   threshold swap, hold swap      18:29      2 cells swapped; setup +11.2 ps SS, hold +10.9 ps FF
+   clock balance session          18:36      22 cells (1.60 um2), 17 swapped, 2 resized, no macro input moved;
+                                             taps 14.1 ps at SS; one SRAM behind (u_fanout g_bank[3].g_half[1])
+   port hold, first pass          18:37      1 cell (0.07 um2) at u_front/in_data_q[17] SI, 12.8 to 46.1 ps
+   balance's route                19:15      78 nets asked, 206 not, 57,949 kept;
+                                             setup +9.8 ps SS, hold +26.8 ps SS, +9.7 ps FF; tap spread 15.7 ps SS, 16.5 ps FF
+   port hold, second pass         19:15      0 cells; worst port +13.9 ps at FF (u_csr_port.addr_q[10])
+   final database and GDS         19:16
+   checks and sign-off            19:52
+
+The port hold's first pass is the first in any run to insert a cell after the mend of ``cd3bb6c``, so the mend has now served both a delay cell of the balance (base) and one of the port hold (reduced revision).
+``make strip_check`` passed, and the reduced revision's sign-off ended ``SIGNOFF PASS sbt_engine_strip: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`` (``signoff level sbt_engine_strip: 5 passed, 0 failed``).
+Its figures (``build/signoff-strip/report.json``): setup +9.75 ps SS, +139.2 ps TT, +187.7 ps FF; hold +16.4 ps SS, +18.3 ps TT, +12.9 ps FF (shift mode the same); IR drop 1.54% on VSS (10.77 mV) and 0.88% on VDD; 65.06 mW; die 317.088 x 130.950 um; cell area 9,310.1 um2; 57,466 placed cells; 563,093 um of wire, 660,616 vias, 0 router violations; tap spread 15.7 ps SS and 16.5 ps FF; macro hold 14.3 ps at FF at worst (u_fanout g_bank[3].g_half[1] wd_in[19]).
+Both rows of ``runs/signoff.csv`` are r5's.
+
+Views of r5
+-----------
+
+``make views_sbt_engine VIEWS_THREADS=2`` made the base's views from r5's databases, and ``scripts/check_views.py`` passed every item, among them ``reference arrival`` on a routed database for the first time: the four reference pins lie within 0.11 ps of the register nearest the mean clock arrival at every corner.
+``make view_faults`` on them failed at first on its own reading, not on the check: it took an item's name from a fixed 16 columns, which cut ``reference arrival`` to ``reference arriva``, and it expected the three SDC faults that read a file or call a procedure to fail ``sdc commands`` alone, though the session that times the reference pins stops on such an SDC and so fails ``reference arrival`` too, as a check that cannot run must.
+``tests/cases/make_view_faults.py`` now tells an item by the checker's own names and expects both items for those three faults.
+
+The reduced revision's views stop in ``flow/views/abstract.py``: an M5 wire of ``net7738`` (a crossbar net driven by ``place7739``) runs on the track next to the north pin ``csr_wdata[41]`` (M5, 243.648 to 243.672 um, 130.71 to 130.95 um) and ends inside the pin's opening, a track pitch around the pin, where the abstract would hide it from the top's router.
+The reduced revision's route (``eco/strip_route.tcl``) keeps no such margin around the pins that the outline moved to the new north edge; the base's views pass, and no stage of the flow holds a wire out of a pin's opening.
+No view of the reduced revision was made from r5.

@@ -45,3 +45,6 @@ g1,sbt_engine,t6's tree-stage database through global route with M2 and M3 derat
 r1,sbt_engine,make signoff on 12 threads from a clean clone of 3ba3de6 (first register agent repair f0bd059; M2 and M3 global-route derates committed): placement setup +5.8 hold -9.5; tree setup +43.4 SS; stopped in global route for the repaired RTL,5.8,0,-9.5,,not run,45360,,,runs/release-1-1-route.rst
 r2,sbt_engine,make signoff on 12 threads from a clean clone of cd8ce59 (repaired register agent): detailed route 0 violations (1 h 48 min of routing); routed repair setup +11.0 SS hold +13.0 FF (223 cells) and its route (813 nets rerouted) setup +11.1 SS hold -1.7 FF; port hold first pass crashed (signal 11) and was mended in 7fac938; restarted from the balance (233 cells 18.65 um2; setup +5.4 SS hold +13.0 FF); machine replaced in the balance route,5.4,0,13.0,0,not run,45360,,,runs/release-1-1-route.rst
 r3,sbt_engine,make signoff on 12 threads from a clean clone of 7fac938 on a new machine: every stage to the balance as r2; port hold 0 cells in both passes (+10.4 FF); SIGNOFF PASS of the base (28 passed; setup +5.20 SS; hold +10.4 FF); reduced revision stopped in its clock balance with signal 11,5.2,0,10.4,0,0,45718,9272,56951,runs/release-1-1-route.rst
+r4,sbt_engine,make signoff on 12 threads in a clone of 60874b0 with r3's build folder: the clock balance (estimate set on load) stopped with EST-0104 at its first tap delay cell; no database,,,,,,45718,,,runs/release-1-1-route.rst
+r5,sbt_engine,make signoff on 12 threads on cd3bb6c with r3's build folder: base from the clock balance on as r3 (233 cells; port hold 0 cells); SIGNOFF PASS (28 passed; setup +5.20 SS; hold +10.4 FF),5.2,0,10.4,0,0,45718,9272,56951,runs/release-1-1-route.rst
+r5,sbt_engine_strip,reduced revision of r5's base: balance 22 cells; port hold 1 cell; SIGNOFF PASS (29 passed; setup +9.75 SS; hold +12.9 FF); views stop in the abstract (M5 wire in csr_wdata[41]'s opening),9.8,0,12.9,0,0,41523,9310,57466,runs/release-1-1-route.rst
