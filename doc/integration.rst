@@ -11,7 +11,7 @@ Every figure in these notes names its run.
 Release 1.0 carries two faults of the register agent that the RTL of main repairs (README, Status).
 A write to an unmapped address whose bits [2:0] are 1 or 2 acts on CONTROL or STATUS, so a top's software must write only the addresses of the register map.
 A CONTROL or STATUS write held through a core reset can take effect after a register port reset that overlaps the core reset or follows it closely, so a top should keep ``csr_req`` low from before ``rst_csr_n`` falls until it has risen, or read STATUS and rewrite CONTROL after such a pair of resets.
-The repaired RTL has no signed-off layout yet, so no views of it exist.
+The repaired RTL is signed off in both revisions but not yet released, and its reduced revision has no views (README, Open items).
 The figures come from run8, the release run (run record *Release run (run8)*), and from the ``signoff run --release`` on each revision's database, ``build/signoff-release`` for the base and ``build/signoff-strip`` for the reduced revision.
 Run8's databases are those after each revision's swap stages and, in the base, the band clearance, the ones that its sign-off read.
 Run8 repeats run7 in every stage up to the threshold swap and in every figure that sign-off records for the base, so where these notes quote run7 for the base, run8 reads the same.
@@ -185,11 +185,11 @@ On the base of the rebuild of release 1.0 the first five items read as on run8, 
 
 The SDCs that release 1.0 wrote fail both items on the same views: they source the sign-off procedures, call ``info`` and ``at_mean_arrival``, and name neither a reference pin nor a database.
 
-``make view_faults`` plants one fault in each of thirteen copies of the views and requires each to fail its own item alone: the band covered as ``write_abstract_lef -bloat_occupied_layers`` covers it, the obstruction brought to the band edges, a pin left out of the abstract, of the TT model and of the pin plan, a feed point moved off its strap, the SS model under the FF name and conditions, a ``source`` of the sign-off procedures, a ``read_sdc`` of a path, a ``package require`` and a call of ``mean_clock_arrival`` in a mode SDC, a reference pin renamed to a register that the netlist does not hold, and another database's sha256 in a mode SDC.
+``make view_faults`` plants one fault in each of fourteen copies of the views and requires each to fail its own items: the band covered as ``write_abstract_lef -bloat_occupied_layers`` covers it, the obstruction brought to the band edges, a pin left out of the abstract, of the TT model and of the pin plan, a feed point moved off its strap, the SS model under the FF name and conditions, a ``source`` of the sign-off procedures, a ``read_sdc`` of a path, a ``package require`` and a call of ``mean_clock_arrival`` in a mode SDC, a reference pin renamed to a register that the netlist does not hold, a reference pin on a register far from the mean clock arrival, and another database's sha256 in a mode SDC.
 On run8 (``make view_faults VIEWS_DESIGN=REVISION VIEWS_SOURCE=FOLDER VIEWS_THREADS=2``, for each revision) each of the first seven faults failed its own item alone, and ``abstract.py`` stopped on a wire planted in a band.
 On the base of the rebuild of release 1.0 all thirteen did, and ``abstract.py`` stopped again.
 ``abstract.py`` itself stops when an opening of the abstract would hide a shape of the block on that layer.
-The reduced revision's views have not been made since the SDCs name their pins, because the rebuild stopped at the base's GDS.
+On r5's base views (``make view_faults VIEWS_DESIGN=sbt_engine VIEWS_THREADS=2``) all fourteen did, and ``abstract.py`` stopped on the wire in a band.
 
 Outline
 =======

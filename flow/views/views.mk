@@ -106,8 +106,8 @@ $(VIEWS_WORK)/check_views.log: $(VIEWS_FILES) scripts/check_views.py flow/views/
 	mv $@.new $@
 	grep "^check_views" $@
 
-# Plants one fault in each of thirteen copies of the views and requires
-# check_views.py to fail each on its own item, and a wire in a band of a
+# Plants one fault in each of fourteen copies of the views and requires
+# check_views.py to fail each on its own items, and a wire in a band of a
 # copy of the database, which abstract.py must refuse.
 view_faults: $(VIEWS_WORK)/check_views.log
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/tests/cases/make_view_faults.py RUN_LOG_NAME_STEM=view_faults \

@@ -266,5 +266,5 @@ os.remove(bad_odb)
 if problems:
     print("make_view_faults: FAIL (" + "; ".join(problems) + ")")
     sys.exit(1)
-print(f"make_view_faults: PASS, {len(FAULTS)} faults each caught by its own item, and abstract.py stopped "
+print(f"make_view_faults: PASS, {len(FAULTS)} faults each caught by its own items, and abstract.py stopped "
       "on a wire in a band")
