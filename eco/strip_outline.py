@@ -191,6 +191,7 @@ print(f"strip_outline: {obstructions} routing obstructions cut to the die top, {
 # The pin is made anew, because the old one keeps the access points of its
 # old place, and the global router takes the pin to be there.
 moved_pins = 0
+moved_boxes = []
 for bterm in block.getBTerms():
     if bterm.getSigType() in ("POWER", "GROUND"):
         continue
@@ -204,15 +205,55 @@ for bterm in block.getBTerms():
             bpin = odb.dbBPin_create(bterm)
             for layer, x1, y1, x2, y2 in shapes:
                 odb.dbBox_create(bpin, layer, x1, y1, x2, y2)
+                moved_boxes.append((bterm.getNet().getName(), layer, (x1, y1, x2, y2)))
             bpin.setPlacementStatus(status)
             moved_pins += 1
         elif any(box.yMax() > die_top for box in boxes):
             fail(f"pin {bterm.getName()} lies in the ceded strip")
 
+# PIN OPENINGS
+# The abstract opens each signal pin and a track pitch around it on the pin's
+# layer, and no wire of another net may lie there (Integration notes,
+# Views). Base wires that the move brought next to a pin could, so every
+# other net with a shape on that layer in an opening or within a pitch below
+# it loses its wires, and an obstruction on each neighbouring track, from a
+# pitch below the pin's inner end to the die top, keeps this and every later
+# route of the revision off them. The pin's own track stays open, so that
+# its net reaches the pin.
+keep_out = []
+near = []
+for net_name, layer, (x1, y1, x2, y2) in moved_boxes:
+    pitch = layer.getPitch()
+    if layer.getDirection() != "VERTICAL" or pitch <= 0:
+        fail(f"north pin of {net_name} on {layer.getName()}, not on a vertical layer with a pitch")
+    space = pitch - (x2 - x1)
+    if space <= 0:
+        fail(f"north pin of {net_name} is {x2 - x1} wide, not narrower than the {layer.getName()} pitch {pitch}")
+    for low, high in ((x1 - pitch, x1 - space), (x2 + space, x2 + pitch)):
+        keep_out.append((layer, low, y1 - pitch, high, die_top))
+    near.append((net_name, layer.getName(), (x1 - pitch, y1 - 2 * pitch, x2 + pitch, die_top)))
+for layer, x1, y1, x2, y2 in keep_out:
+    for net_name, pin_layer, box in moved_boxes:
+        if pin_layer.getName() == layer.getName() and x1 < box[2] and x2 > box[0] and y1 < box[3] and y2 > box[1]:
+            fail(f"the obstruction beside a pin at x {um(x1):.3f} um covers the pin of {net_name}")
+    odb.dbObstruction_create(block, layer, x1, y1, x2, y2)
+
+
+def shape_boxes(shape):
+    if not shape.isVia():
+        return [(shape.getTechLayer().getName(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))]
+    x, y = shape.getViaXY()
+    via = shape.getTechVia() or shape.getVia()
+    return [(box.getTechLayer().getName(), (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+            for box in via.getBoxes() if box.getTechLayer() is not None]
+
+
 # WIRES IN THE CEDED STRIP
 # Nets of the moved pins and nets with any wire beyond the new die top lose
-# their wires, and the ECO routes them again.
+# their wires, and the ECO routes them again, as do nets with a shape near a
+# moved pin's opening.
 unrouted = set()
+near_pins = set()
 for net in block.getNets():
     if net.isSpecial() or net.getWire() is None:
         continue
@@ -230,10 +271,19 @@ for net in block.getNets():
             if path_shape.shape.yMax() > die_top:
                 beyond = True
                 break
+            for layer_name, box in shape_boxes(path_shape.shape):
+                for owner, near_layer, area in near:
+                    if (layer_name == near_layer and owner != net.getName() and box[0] < area[2]
+                            and box[2] > area[0] and box[1] < area[3] and box[3] > area[1]):
+                        beyond = True
+                        near_pins.add(net.getName())
+            if beyond:
+                break
     if beyond:
         unrouted.add(net.getName())
 for name in sorted(unrouted):
     odb.dbWire_destroy(block.findNet(name).getWire())
-print(f"strip_outline: {moved_pins} north pins moved down, {len(unrouted)} nets unrouted")
+print(f"strip_outline: {moved_pins} north pins moved down, {len(unrouted)} nets unrouted "
+      f"({len(near_pins)} for a shape near a pin opening), {len(keep_out)} obstructions beside the pins")
 
 odb.write_db(block.getDataBase(), out_odb)
