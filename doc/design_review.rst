@@ -487,7 +487,7 @@ The port hold stage, which measures hold from the input ports with the fast corn
      - high
      - A register input that ``trig_ready`` reaches through logic that internal paths share (``trig_valid``, the FIFO read pointers) gets its cell at the D pin, which delays the internal paths too, and the stage, with only FF loaded, never times setup at SS.
      - None in the stage yet. The route step after it reports setup at both corners, and sign-off's slack judges it.
-     - On t4's database the stage put one cell at ``u_merge/trig_valid`` D (9.9 to 21.4 ps at FF). t5's routed setup at SS: open.
+     - On t4's database the stage put one cell at ``u_merge/trig_valid`` D (9.9 to 21.4 ps at FF). r3 and r5 put no cell on the base, r5 one on the reduced revision at ``u_front/in_data_q[17]`` SI (a scan input, which no internal path shares) and r6 none, so no full run has yet shown the case. Open.
    * - Q2
      - high
      - The flow's two-corner pick of the reference register can differ from sign-off's at SS as well, which moves setup and hold from the ports at SS by the same offset.
@@ -502,7 +502,7 @@ The port hold stage, which measures hold from the input ports with the fast corn
      - medium
      - The stage has no acceptance rule: a port deeper than two cells can lift stays short, and the failure appears only in sign-off.
      - An acceptance rule in ``flow/port_hold.mk``: after the route the stage's last session measures the ports again at FF alone, and the stage fails if the worst reads under the 6 ps goal, before sign-off runs.
-     - ``make port_hold_faults`` in CI: a stage log with the routed ports at 4.2 ps fails, one at 6.0 ps passes, one without its cell line fails. Not yet seen on a full run.
+     - ``make port_hold_faults`` in CI: a stage log with the routed ports at 4.2 ps fails, one at 6.0 ps passes, one without its cell line fails. On full runs the rule read the routed ports and passed: +10.4 ps at FF on the base (r3, r5), +13.9 ps on the reduced revision (r5, r6).
    * - Q5
      - medium
      - With fillers in place there is no free site beside the west input registers, and a net whose old wire still reaches the D pin would short to the new cell's output.
@@ -512,7 +512,7 @@ The port hold stage, which measures hold from the input ports with the fast corn
      - medium
      - The views' SDC resolves its literal reference pins in its own session, so it can name another register than sign-off's at FF.
      - ``check_views.py`` item ``reference arrival`` (commit ``ddd37a6``): each literal reference pin's deviation from the mean arrival, read one corner a session on the views' own database and parasitics (``flow/views/arrivals.py``), must stay within 0.5 ps of the best register's at every corner; it prints each pin's offset from sign-off's own pick. View fault ``reference_pin_far`` plants a register far from the mean.
-     - Open: neither the item nor its fault has yet run on a routed database.
+     - r5's base views: the four reference pins lie within 0.11 ps of the register nearest the mean at every corner; r6's reduced revision views: within 0.26 ps. ``make view_faults`` caught ``reference_pin_far`` on both.
    * - Q7
      - medium
      - A chain's first flop on a delayed tap has the same deficit from its ``scan_in`` port in ``shift``.
@@ -522,17 +522,17 @@ The port hold stage, which measures hold from the input ports with the fast corn
      - medium
      - Output budgets count from the same reference, and the stage measures inputs only.
      - None in the stage. Sign-off times hold at every output.
-     - t4 sign-off: no output among the worst hold paths at any corner. Open for t5.
+     - t4 sign-off: no output among the worst hold paths at any corner. r5's base sign-off (``timing/func/CORNER/sta.tsv``): the worst output hold is +41.5 ps at FF (``trig_data[70]``), +62.6 ps at TT and +94.5 ps at SS over 187 outputs; r6's reduced revision +41.9 ps at FF.
    * - Q9
      - medium
      - The balance's 13 ps margin is no longer derived: t4's balance route took an endpoint from 13.0 to 6.4 ps, leaving 0.4 ps over the goal for internal paths too.
      - None yet. Internal endpoints read 8.65 ps at SS and 10.04 ps at TT in t4's sign-off, and their FF figure was set by input ports.
-     - Open: t5's internal hold at FF.
+     - r5's base sign-off: the worst internal hold (register to register) is +10.5 ps at FF (``g_lane[1].u_lane/cp_bank_bands[28]`` SI), +18.1 ps at TT and +28.9 ps at SS; r6's reduced revision +12.9 ps at FF. The margin is still not derived. Open.
    * - Q10
      - low
      - The hold share of 100 ``BUFx2`` (7.3 um2) counted the routed repair and a few port inputs; the base's 39 port cells and the reduced revision's own run come on top.
      - The area budget (specification, Room for late cells) gives the port hold cells a share of their own, 80 ``BUFx2`` (5.8 um2), twice t4's 39 since the first pass now aims at 13 ps.
-     - The budget table. The share's use on a full run of the two-pass stage is open (t6).
+     - The budget table. On full runs of the two-pass stage the share took no cell on the base (r3, r5), one cell (0.07 um2) on r5's reduced revision and none on r6's.
 
 Review of the port hold's first pass
 ====================================
@@ -589,7 +589,7 @@ It ran ``make port_hold_faults`` and the figures check on one planted log (M6); 
      - low
      - The hold share of the area budget was spent by the routed repair's raise and the port cells together.
      - A port hold share of its own (80 ``BUFx2``, 5.8 um2) in the specification's budget.
-     - The budget table; its use on t6 is open.
+     - The budget table; its use as in Q10 (r3, r5, r6).
    * - M9
      - low
      - Wording: the stage's header called the copied result unrouted, the first pass logged "to route 0", ``eco/strip.mk`` still put the cells after the last route, and both passes wrote one congestion report.

@@ -11,7 +11,7 @@ Every figure in these notes names its run.
 Release 1.0 carries two faults of the register agent that the RTL of main repairs (README, Status).
 A write to an unmapped address whose bits [2:0] are 1 or 2 acts on CONTROL or STATUS, so a top's software must write only the addresses of the register map.
 A CONTROL or STATUS write held through a core reset can take effect after a register port reset that overlaps the core reset or follows it closely, so a top should keep ``csr_req`` low from before ``rst_csr_n`` falls until it has risen, or read STATUS and rewrite CONTROL after such a pair of resets.
-The repaired RTL is signed off in both revisions but not yet released, and its reduced revision has no views (README, Open items).
+The repaired RTL is signed off in both revisions and the views of both pass their check, but no release carries it yet (README, Status).
 The figures come from run8, the release run (run record *Release run (run8)*), and from the ``signoff run --release`` on each revision's database, ``build/signoff-release`` for the base and ``build/signoff-strip`` for the reduced revision.
 Run8's databases are those after each revision's swap stages and, in the base, the band clearance, the ones that its sign-off read.
 Run8 repeats run7 in every stage up to the threshold swap and in every figure that sign-off records for the base, so where these notes quote run7 for the base, run8 reads the same.
@@ -24,6 +24,7 @@ Views
 ``VIEWS_SOURCE_REVISION`` names the folder that holds the revision's ``6_final.odb`` and ``6_final.gds`` (by default ``build/sbt_engine`` and ``build/sbt_engine_strip``).
 The views of run8 were made from its databases in the release clone, with ``make views_revision VIEWS_DESIGN=REVISION VIEWS_SOURCE=FOLDER VIEWS_THREADS=2``, and both passed their check.
 The views of run9 were made with ``make views NUM_CORES=8`` in its clone, and ``make view_faults NUM_CORES=8`` followed; both revisions passed their check and every planted fault was caught.
+The repaired RTL's views were made with ``make views_sbt_engine VIEWS_THREADS=2`` from r5's base and ``make views_sbt_engine_strip VIEWS_THREADS=4`` from r6's reduced revision, and both passed their check.
 The views are build outputs and are not committed. Their generators are in ``flow/views/``.
 
 .. list-table::
@@ -216,6 +217,7 @@ The reduced die may reach at most 130.712 um, the base height less 9% of it (``e
 Run6's outline was 317.088 um x 144.180 um, and its reduced die 130.950 um high.
 The abstract declares no symmetry, and the block is placed in R0 only, because a mirrored block would swap its pin edges and move the bands off the pitch that the top plans its bus on.
 The reduced revision keeps the width, the west, east and south pins exactly in place, and moves the north pins down with the edge in the same order and at the same x.
+Its database holds an M5 obstruction on each track beside a north pin, a wire's width wide, from a track pitch below the pin to the die top, which keeps the block's own wires out of the opening that the abstract leaves around the pin (since r6); the abstract shows the opening alone.
 The northern tenth of its west and east edges starts at 117.612 um, above the highest west or east pin (106.188 um).
 
 Pin plan

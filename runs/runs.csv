@@ -48,3 +48,5 @@ r3,sbt_engine,make signoff on 12 threads from a clean clone of 7fac938 on a new 
 r4,sbt_engine,make signoff on 12 threads in a clone of 60874b0 with r3's build folder: the clock balance (estimate set on load) stopped with EST-0104 at its first tap delay cell; no database,,,,,,45718,,,runs/release-1-1-route.rst
 r5,sbt_engine,make signoff on 12 threads on cd3bb6c with r3's build folder: base from the clock balance on as r3 (233 cells; port hold 0 cells); SIGNOFF PASS (28 passed; setup +5.20 SS; hold +10.4 FF),5.2,0,10.4,0,0,45718,9272,56951,runs/release-1-1-route.rst
 r5,sbt_engine_strip,reduced revision of r5's base: balance 22 cells; port hold 1 cell; SIGNOFF PASS (29 passed; setup +9.75 SS; hold +12.9 FF); views stop in the abstract (M5 wire in csr_wdata[41]'s opening),9.8,0,12.9,0,0,41523,9310,57466,runs/release-1-1-route.rst
+r6,sbt_engine,make signoff on 12 threads on ddb66f0 with r5's build folder: base flow up to date; its checks and sign-off again: SIGNOFF PASS (28 passed; every figure as r5),5.2,0,10.4,0,0,45718,9272,56951,runs/release-1-1-route.rst
+r6,sbt_engine_strip,reduced revision of r5's base with an M5 keep-out beside the moved north pins (1 net unrouted near a pin opening; 294 obstructions): balance 23 cells; port hold 0 cells; SIGNOFF PASS (29 passed; setup +9.75 SS; hold +12.9 FF); views pass their check,9.8,0,12.9,0,0,41523,9311,57474,runs/release-1-1-route.rst

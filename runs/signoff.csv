@@ -18,7 +18,7 @@ sbt_engine,wire_length_um,567389
 sbt_engine_strip,bench_cycles,33137
 sbt_engine_strip,bench_latency_cycles,11
 sbt_engine_strip,bench_terms_per_ns,4.4004
-sbt_engine_strip,cell_area_um2,9310.07
+sbt_engine_strip,cell_area_um2,9310.66
 sbt_engine_strip,core_area_um2,39605.8
 sbt_engine_strip,die_area_um2,41522.7
 sbt_engine_strip,die_height_share,0.90824
@@ -29,8 +29,8 @@ sbt_engine_strip,hold_slack_ns,0.012889
 sbt_engine_strip,max_delays_ns,30.909
 sbt_engine_strip,moved_share,0.00788397
 sbt_engine_strip,period_ns,0.909
-sbt_engine_strip,power_mw,65.0556
-sbt_engine_strip,setup_slack_ns,0.009752
+sbt_engine_strip,power_mw,65.0566
+sbt_engine_strip,setup_slack_ns,0.009751
 sbt_engine_strip,synth_cells,50289
 sbt_engine_strip,timed_endpoints,50352
-sbt_engine_strip,wire_length_um,563093
+sbt_engine_strip,wire_length_um,563005
