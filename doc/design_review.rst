@@ -574,7 +574,7 @@ It ran ``make port_hold_faults`` and the figures check on one planted log (M6); 
      - low
      - When the first pass adds cells, its global route recomputes the guides of every net without wires, the balance's among them.
      - None needed: both calls use the same ``GLOBAL_ROUTE_ARGS`` with ``-allow_congestion`` on the same database, so the balance's nets get guides on the same settings.
-     - Suspected only; no guide comparison was run.
+     - A guide comparison on r5's reduced revision, whose first pass added one cell (probe script, not committed): of the balance's 48 nets without wires, 47 have the same guides in the first pass's database as in the balance's, and one (``g_lane[3].u_lane/_0906_``, at x 277 um, far from the new cell at x 39 um) has its M3 guide one gcell column over; the first pass's two new nets come on top. The route that followed had 0 violations and sign-off passed.
    * - M6
      - low
      - The figures check passes a log with no cells added while ports read under the margin.

@@ -190,7 +190,7 @@ The SDCs that release 1.0 wrote fail both items on the same views: they source t
 On run8 (``make view_faults VIEWS_DESIGN=REVISION VIEWS_SOURCE=FOLDER VIEWS_THREADS=2``, for each revision) each of the first seven faults failed its own item alone, and ``abstract.py`` stopped on a wire planted in a band.
 On the base of the rebuild of release 1.0 all thirteen did, and ``abstract.py`` stopped again.
 ``abstract.py`` itself stops when an opening of the abstract would hide a shape of the block on that layer.
-On r5's base views (``make view_faults VIEWS_DESIGN=sbt_engine VIEWS_THREADS=2``) all fourteen did, and ``abstract.py`` stopped on the wire in a band.
+On r5's base views (``make view_faults VIEWS_DESIGN=sbt_engine VIEWS_THREADS=2``) and on r6's reduced revision views (``make view_faults VIEWS_DESIGN=sbt_engine_strip VIEWS_THREADS=4``) all fourteen did, and ``abstract.py`` stopped on the wire in a band.
 
 Outline
 =======
